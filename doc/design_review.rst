@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the
+requirements and the plan. Each row is a fault that a reader showed with a
+concrete case. The fix is in the specification (doc/plan.rst) unless the row
+says otherwise, and the last column names the testbench run (tb/README.rst)
+or the flow run (runs/) that covers it. A row that points to a run that has
+not happened yet stays open.
+
+First review
+------------
+
+====  ========  ==================================  ========================================  ==============================  ======
+id    severity  failing case                        fix                                       test or run                     status
+====  ========  ==================================  ========================================  ==============================  ======
+O1    serious   offset 1 with w = 0 reads word 32   offset n starts once sample n + 527 is    bench run window_starts (w = 0  open
+                before sample 527 writes it         complete, 16 samples behind the store     to 15)
+O2    minor     aligned 64-sample reads cannot      one-word reads at any address, five per   bench run window_starts         open
+                supply offset 5                     segment, rotated by n mod 16
+L1    serious   56 reference beats dropped in a     reference begin clears the count, and a   bench run reference_realign     open
+                run leave every later load          load is complete only with exactly 384
+                misaligned                          beats and none dropped
+L2    serious   a refused start gave no output      every start gives output, and a refused   bench run refused_starts        open
+                                                    start sends one status word with its
+                                                    reasons
+L3    serious   in_ready high for two edges after   in_ready and out_valid ANDed with the     bench run reset_mid_traffic     open
+                the logic entered reset             synchronizer's output
+L4    serious   synchronous reset never reached     synchronized reset ORed into every clock  bench runs random_start, four-  open
+                flops behind a closed clock gate    gate's enable                             state simulation
+L5    serious   front-end delay lines hold random   delay lines shift in zeros while in       bench runs random_start (seeds  open
+                values after reset                  reset, so every start state gives the     1 to 3)
+                                                    same samples (in place of an invalid
+                                                    output, which would leave sample 0 of an
+                                                    early start undefined)
+L6    minor     counts above 16 saturate the peak   saturated flag in the result word and a   bench run saturation (C = 32)   open
+                and its neighbours, which then tie  stated tie order, with no change to the
+                                                    function
+L7    minor     the marker 12'h800 is the legal     sources clip to plus or minus 2047, and   bench run marker_and_grid       open
+                sample -2048                        such a beat is a configuration packet
+L8    minor     a twiddle scale of 32 puts 1 and j  scale 31, ties rounded away from zero     model test of all 192 phases,   open
+                out of 6-bit range                                                            bench run marker_and_grid
+B1    serious   5,048 SRAM inputs need 55 ps of     SRAM clocks tapped early, and one delay   hold at FF on the first routed  open
+                hold at FF, and a scan flop gives   cell per input budgeted                   layout, with the hold-cell
+                about 46 ps                                                                   count
+B2    serious   an 18.5 um lane channel would hold  64x256 stores moved to the southern       placement density and global-   open
+                the lane at 57 to 74%               band, lane columns of 100 um with 33.5    route overflow of the lane
+                                                    um channels                               channels
+B3    serious   LVT clock buffers need about 375    SLVT tree buffers, and no two clock       insertion and skew on the       open
+                ps over the 620 um tree             gates in series                           first tree
+B4    serious   macro Liberty power (about 78 mW)   a clock gate on every SRAM's access       power and static drop on the    open
+                was left out of the estimate        enable, and a grid sized for 160 mW       first routed layout
+B5    minor     port registers must lie within      port registers balanced within 30 ps of   sign-off clocks check           open
+                about 34 ps of the mean arrival     the mean arrival
+B6    minor     2 x 84 + 83 um exceeds the 250 um   halos and band height derived from the    floorplan check script          open
+                core before halos                   channels
+B7    minor     the bank-read budget used 218 ps,   budget restated with 240 ps               bank-read paths at SS on the    open
+                not the derated 240 ps                                                        first placed run
+====  ========  ==================================  ========================================  ==============================  ======
+
+Second review
+-------------
+
+====  ========  ==================================  ========================================  ==============================  ======
+id    severity  failing case                        fix                                       test or run                     status
+====  ========  ==================================  ========================================  ==============================  ======
+S1    serious   a start sent while the last result  busy lasts until the last word is         bench run backpressure          open
+                word is held is dropped, and no     accepted, and a status word with the
+                word can report it                  count of packets dropped meanwhile
+                                                    follows the last word
+S2    serious   sample 0 depends on beat timing     the start packet marks sample 0 in beat   bench runs workload and         open
+                and on the history word alignment,  order through the front end, and the      window_starts
+                not on beat order                   history write position restarts at word
+                                                    0
+S3    serious   the 60 ps skew check left out the   skew measured over every clock pin,       own clock-tree script on the    open
+                SRAM clock pins, which are tapped   SRAMs at the early end of one 60 ps       first tree
+                40 ps early                         window
+====  ========  ==================================  ========================================  ==============================  ======

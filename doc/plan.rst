@@ -1,0 +1,337 @@
+Cell acquisition engine: specification
+======================================
+
+The engine searches a 128-offset timing window of two antenna streams for
+the extended-prefix sync symbol of the cell-acquisition subframe. It
+correlates the decimated samples with three sync references (the roots),
+rotates the partial correlations for a grid of frequency hypotheses, and
+accumulates the energy of each (offset, hypothesis, root) bin over one or
+more passes. After the last pass the eight strongest bins leave on the result
+stream. The demodulator then takes timing, frequency and root from them.
+
+The block is one level, ``acq_engine``, clocked by ``clk`` at 1474.56 MHz
+(period 678.168 ps, 48 times the 30.72 Msps input rate). The ports, packets
+and result words are in the interface description (doc/interface.rst). This
+document fixes the arithmetic, the schedule, the memories, the floorplan and
+the clocking.
+
+Parameters
+----------
+
+=========  =========  ========================================================
+name       value      meaning
+=========  =========  ========================================================
+LANES      4          lanes, 2 to 4, each owning 32 frequency hypotheses
+H          32 LANES   frequency hypotheses per acquisition (128 at LANES = 4)
+OFFSETS    128        window offsets per pass
+ROOTS      3          sync references
+SEGMENTS   8          64-sample segments of one 512-sample reference
+=========  =========  ========================================================
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``x >>> k`` is an arithmetic shift
+right, which rounds toward minus infinity. ``sat(x, lo, hi)`` clamps x to the
+closed range.
+
+Front end
+~~~~~~~~~
+
+Each of the four input channels (antenna 0 I and Q, antenna 1 I and Q) is
+filtered by the same fixed halfband filter twice, each time keeping every
+second output. The filter is
+
+    h = [-1, 0, 9, 16, 9, 0, -1] / 32
+
+and the integer taps are used at full precision, without the division.
+
+Let ``x[t]`` be one channel's value in the t-th data beat counted from the end
+of reset (t = 0 is the first data beat accepted after reset), and let
+``x[t] = 0`` for t < 0. Configuration beats are not counted in t.
+
+* Stage one: ``y1[j] = -x[2j-5] + 9 x[2j-3] + 16 x[2j-2] + 9 x[2j-1] - x[2j+1]``
+  for j >= 0, and ``y1[j] = 0`` for j < 0. It is 18 bits wide.
+* Stage two: ``y2[u] = -y1[2u-5] + 9 y1[2u-3] + 16 y1[2u-2] + 9 y1[2u-1] - y1[2u+1]``.
+  It is 23 bits wide.
+* Output: ``d[u] = sat((y2[u] + 8192) >>> 14, -128, 127)``, which is round half
+  up to 8 bits with saturation.
+
+Decimated sample u is complete when data beat 4u + 3 has been accepted. The
+delay lines hold zeros after reset (they shift in zeros on every cycle while
+the logic is in reset), so the output is the same from any start state.
+
+Sample numbering after start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start packet travels through the front end in beat order. Let p be the
+number of data beats accepted after reset and before the start packet.
+Sample 0 of the acquisition is the first decimated sample whose newest data
+beat follows the start packet, that is u0 = the smallest u with 4u + 3 >= p.
+Acquisition sample s is ``xa[s] = d[u0 + s]`` for each antenna a, a complex
+value with 8-bit I and Q. The history write position restarts at word 0,
+position 0 with sample 0.
+
+References
+~~~~~~~~~~
+
+Root r (0, 1, 2) has 512 complex samples ``ref_r[i]`` with 4-bit I and Q
+(-8 to 7). They come from a reference load (doc/interface.rst), root 0
+first, sample 0 first.
+
+Partial correlations
+~~~~~~~~~~~~~~~~~~~~
+
+For absolute offset n (in acquisition samples), antenna a, root r and segment
+k = 0 to 7:
+
+    S = sum over i = 0..63 of xa[n + 64k + i] * conj(ref_r[64k + i])
+
+with complex integer products, ``(xi + j xq)(ri - j rq) = (xi ri + xq rq) +
+j (xq ri - xi rq)``. S has 19-bit parts. The partial is
+
+    P[a][r][k] = sat(S >>> 9, -256, 255)
+
+applied to the real and the imaginary part alike, giving 10-bit I and Q. Per
+offset there are 48 partials (960 bits).
+
+Twiddles
+~~~~~~~~
+
+For phase index q = 0 to 191 the twiddle is
+
+    tw[q] = round(31 cos(2 pi q / 192)) - j round(31 sin(2 pi q / 192))
+
+with ties rounded away from zero (q = 16 and 32 give 15.5, which becomes 16).
+Parts are 6-bit (-31 to 31). The generated table rtl/acq_twiddle_table.svh
+and the reference model both come from model/twiddles.py.
+
+Frequency hypotheses
+~~~~~~~~~~~~~~~~~~~~
+
+Hypothesis h = 0 to H - 1 has frequency index ``m = m0 + h``, where m0 is the
+signed 8-bit grid base from the frequency-grid packet. The index m is 9 bits
+signed (-128 to 254), and the hypothesis is m times 625 Hz. Lane L owns
+hypotheses 32 L to 32 L + 31.
+
+Rotation and energy
+~~~~~~~~~~~~~~~~~~~
+
+For bin (n, h, r) and antenna a:
+
+* ``q_k = (m k) mod 192``, taken non-negative.
+* ``R = sum over k = 0..7 of P[a][r][k] * tw[q_k]``, complex, with 18-bit parts.
+* ``R' = R >>> 3``, applied to both parts, which fits 15 bits.
+* ``E[a] = (Re(R')^2 + Im(R')^2) >>> 13``, the upper 16 bits of the 29-bit
+  magnitude squared.
+
+Bins and passes
+~~~~~~~~~~~~~~~
+
+Pass p (0 to C - 1, C the pass count) covers absolute offsets
+``n = w + p P + o`` for window offset o = 0 to 127, with window start w and pass
+period P from the configuration. The bin (o, h, r) ends as
+
+    B = min(sum over passes p and antennas a of E[a], 2^21 - 1)
+
+which is the same as adding each energy with 21-bit saturation, since every
+energy is non-negative. A bin equal to 2^21 - 1 is saturated.
+
+Ranking
+~~~~~~~
+
+The eight best bins are reported, best first. A bin ranks above another if
+its energy is larger, or if the energies are equal and it has the smaller
+window offset o, then the smaller hypothesis h, then the smaller root r. The
+reported frequency index is m = m0 + h.
+
+Configuration and control
+-------------------------
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  =====  ============  =====================================
+register              bits   after reset   set by
+====================  =====  ============  =====================================
+window start w        16     0             window-start packet, payload[15:0]
+grid base m0          8      -64           frequency-grid packet, payload[7:0]
+pass count C          8      1             accumulation packet, payload[7:0]
+pass period P         16     128           accumulation packet, payload[31:16]
+reference count       9      0             reference begin and data packets
+reference dropped     1      0             reference data dropped while busy
+====================  =====  ============  =====================================
+
+A register changes only through a packet accepted while the engine is idle.
+
+Reference load
+~~~~~~~~~~~~~~
+
+A reference-begin packet sets the reference count to 0 and clears the
+reference-dropped flag. Each reference-data packet carries four samples and
+is written at sample position 4 count to 4 count + 3, then the count
+increments. Data packets beyond 384 are not written, and the count stops at
+385. The load is complete when the count is exactly 384 and the dropped flag
+is clear. A reference-data packet that arrives while the engine is busy is
+dropped, counted as any dropped configuration packet, and sets the
+reference-dropped flag. A complete load stays complete over any number of
+acquisitions.
+
+Start
+~~~~~
+
+A start packet accepted while idle begins an acquisition and makes the engine
+busy. It is refused if the reference load is not complete, if C = 0, or if
+P < 128. A refused start sends one status word with the refused flag and its
+reasons, and the engine is busy until that word is accepted.
+
+Busy and dropped packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine is busy from an accepted start until the last word that the start
+causes has been accepted on the result stream. Every configuration packet
+(any opcode, starts included) accepted while busy is dropped and counted. The
+count restarts at 0 with each start and saturates at 65535.
+
+Each result or status word carries the count as it stood when the word was
+loaded into the output register, and the word does not change while
+out_valid is high. When the last word of an acquisition is accepted and the
+count has grown since that word was loaded, one further status word with the
+new count follows, and the rule repeats for it. So every start, refused or
+dropped, shows in some word.
+
+Data beats are never dropped. in_ready falls only when accepting a data beat
+would overwrite a history sample that a pending offset still needs.
+
+Schedule
+--------
+
+One offset takes 192 cycles, one decimated sample time at the nominal input
+rate of one beat per 48 cycles.
+
+* Offset n of a pass is processed once acquisition sample n + 527 is
+  complete, so that the history store itself (not only its write buffer)
+  holds sample n + 511. The oldest sample still needed is then 528 samples
+  old, inside the 1,024 that the store holds.
+* Offsets between passes are skipped and cost no time.
+* Correlator: for offset n the loop order is antenna (2), segment (8),
+  16-sample chunk (4), root (3), so 192 cycles cover the offset. Each segment
+  reads five history words and rotates them by n mod 16. The reference store
+  is read every cycle.
+* Partials: at each offset boundary the fill buffer is copied into the lanes'
+  live copies through one register stage per lane, so lane L runs L cycles
+  behind lane 0.
+* Lane: the order is hypothesis group (8), hypothesis (4), root (3),
+  antenna (2). The twiddles change every six cycles, and the two antennas of
+  one bin are consecutive.
+* Bin update: the accumulator adds the antenna 0 energy to the bin from the
+  word buffer, and the antenna 1 energy one cycle later to that result
+  through the forwarding mux. The 21-bit saturating add is the loop that
+  cannot be pipelined.
+* Bin memory: a word holds 12 bins (four hypotheses by three roots, 21 bits
+  each, bin hi*3 + r at bits 21(hi*3+r)+20 down to 21(hi*3+r)). Word address
+  {o, g} goes to bank g[1:0] at address {o, g[2]}. Per offset each bank gets
+  two reads and two writes, 96 cycles apart. Pass 0 starts from zero and
+  reads nothing, so the banks need no clearing.
+* Sorting: on the last pass each finished bin enters its lane's best-eight
+  list. After the last lane ends the window, the sorter merges the lists and
+  sends eight result words, holding each while out_ready is low.
+
+Reset
+-----
+
+rst_n is asynchronous at the port. It passes a two-stage synchronizer
+(acq_sync), and the synchronized reset clears the control flops synchronously.
+Datapath flops have no reset, and their valid bits do. The synchronized reset
+is ORed into every clock gate's enable, so gated flops see the reset edges.
+in_ready and out_valid are ANDed with the synchronizer's output, so neither
+is high while the logic is in reset.
+
+The minimum assertion of rst_n is 16 cycles of clk. Two cycles go to the
+synchronizer, and the front end's longest delay line needs seven shifts of
+zeros, so 16 leaves margin. A reset ends any acquisition, clears the
+configuration registers to their values above, makes the reference load
+incomplete, and drops a held result word.
+
+Units
+-----
+
+=================  ===========================================================  ==========================
+unit               job                                                          macros
+=================  ===========================================================  ==========================
+acq_ingress        accepts beats, splits data from configuration, holds the
+                   configuration registers, drives in_ready
+acq_frontend       two halfband stages per channel (acq_halfband), round and
+                   saturate, sample numbering from the start marker
+acq_history        one store per antenna with a 16-sample write buffer,         2 x fakeram7_64x256
+                   one-word reads at any address
+acq_refstore       three references at 4-bit I/Q in 48 words                    1 x fakeram7_64x256
+acq_correlator     16 complex multiply-accumulates per cycle, 48 partials
+                   per offset
+acq_partials       fill buffer and the broadcast to the lanes
+acq_lane           live partials, twiddles, rotator, adder tree, energy, bin    4 x fakeram7_256x256
+                   accumulator, word buffers, best-eight list
+acq_sorter         merges the lanes' lists and drives the result stream
+acq_control        passes, offsets, slot counter, start, refusal and done
+acq_sram_256x256,  SRAM wrappers, each with its own clock gate on the access
+acq_sram_64x256    enable; chip enable low while scan_en is high
+acq_clock_gate     ICGx1 wrapper, test enable on scan_en
+acq_sync           two-stage synchronizer
+=================  ===========================================================  ==========================
+
+Lane interface
+~~~~~~~~~~~~~~
+
+Lanes form a chain. Lane 0 takes the broadcast from acq_partials, and lane L
+takes it from lane L - 1 one cycle later. Every lane has the same ports.
+
+===============  ===  ====  ======================================================
+port             dir  bits  meaning
+===============  ===  ====  ======================================================
+clk, rst         in   1     clock and synchronized reset (active high)
+scan_en          in   1     scan shift, to the clock gates' test enables
+load_in          in   1     pulse: load the live copy and offset fields below;
+                            pulses are at least 192 cycles apart
+partials_in      in   960   partial j = (2 r + a) 8 + k at bits 20 j + 19 to 20 j,
+                            I in the upper 10 bits and Q in the lower 10
+offset_in        in   7     window offset o of this offset
+first_in         in   1     pass 0: the bins start from zero
+last_in          in   1     last pass: finished bins enter the best-eight list
+grid_base_in     in   8     m0
+load_out, ...    out        the same fields as held by this lane, load_out one
+                            cycle after load_in, for the next lane
+best             out  288   entry e at bits 36 e + 35 to 36 e: {valid, energy[20:0],
+                            offset[6:0], hypothesis[4:0] within the lane, root[1:0]};
+                            entry 0 is the best; stable from done until the next
+                            clear
+done             out  1     pulse: the last bin of window offset 127 of the last
+                            pass has entered the list
+===============  ===  ====  ======================================================
+
+The list is cleared by reset and by a load with last_in set and offset_in = 0.
+A new bin enters the list only if it ranks above an entry (the ranking of
+this document), so equal energies keep the earlier bin.
+
+Clocking
+--------
+
+``clk`` enters on the south edge at the southwest corner, where the clock
+generator sits. A trunk on M6 and M7 runs east along the southern band, with a
+tap and a spine up each lane channel, all in SLVT buffers. The far bank is
+about 620 um of tree away, and an ideal LVT tree would already need about
+375 ps against the 380 ps insertion limit, which is why the tree is SLVT.
+
+* Insertion delay is at most 380 ps at every corner and mode.
+* Skew is at most 60 ps over every clock pin, the 19 SRAM clock pins
+  included. The SRAMs are tapped at the early end of that window and the
+  registers that drive them at its late end (about 40 ps apart), which gives
+  the SRAM inputs part of their 55 ps hold requirement (50 ps plus the 10%
+  derate of a typical-only view) and the bank reads extra setup time. Delay
+  cells cover the rest of the hold.
+* Registers on port paths lie within 30 ps of the mean register arrival,
+  which the port budgets count from.
+* SRAM clock pins join the register tree, not a separate macro tree.
+
+The tree is measured by our own script over every clock pin (registers, clock
+gates and SRAMs), at each corner and mode, since the skew limit of the
+specification covers all of them.
