@@ -1,0 +1,17 @@
+// Behavioural model of the kit's integrated clock gate, for our own simulations.
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg open;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      open = ENA | SE;
+
+  assign GCLK = CLK & open;
+
+endmodule
