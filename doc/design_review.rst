@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, by readers who had only the
 requirements and the plan. Each row is a fault that a reader showed with a
-concrete case. The fix is in the specification (doc/plan.rst) unless the row
-says otherwise, and the last column names the testbench run (tb/README.rst)
+concrete case. The fix is in the specification unless the row
+says otherwise, and the last column names the testbench run (see the testbench notes)
 or the flow run (runs/) that covers it. A row that points to a run that has
 not happened yet stays open.
 

@@ -72,7 +72,7 @@ other   none              ignored when idle, dropped and counted when busy
 
 Configuration and data beats may interleave. Configuration packets are
 applied in beat order with the data, so a start packet marks the sample
-stream at its own place (doc/plan.rst, Sample numbering after start).
+stream at its own place (specification, Sample numbering after start).
 
 Result words
 ------------
@@ -97,7 +97,7 @@ bits     field      meaning
 Fields that a word does not use are 0. An accepted start gives eight result
 words of rank 0 to 7 in order. A refused start gives one status word with the
 refused flag. Either can be followed by status words that report packets
-dropped while the last word was held (doc/plan.rst, Busy and dropped
+dropped while the last word was held (specification, Busy and dropped
 packets).
 
 Cases where requests meet

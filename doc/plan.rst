@@ -11,7 +11,7 @@ stream. The demodulator then takes timing, frequency and root from them.
 
 The block is one level, ``acq_engine``, clocked by ``clk`` at 1474.56 MHz
 (period 678.168 ps, 48 times the 30.72 Msps input rate). The ports, packets
-and result words are in the interface description (doc/interface.rst). This
+and result words are in the interface description. This
 document fixes the arithmetic, the schedule, the memories, the floorplan and
 the clocking.
 
@@ -76,7 +76,7 @@ References
 ~~~~~~~~~~
 
 Root r (0, 1, 2) has 512 complex samples ``ref_r[i]`` with 4-bit I and Q
-(-8 to 7). They come from a reference load (doc/interface.rst), root 0
+(-8 to 7). They come from a reference load (interface description), root 0
 first, sample 0 first.
 
 Partial correlations
@@ -121,9 +121,15 @@ For bin (n, h, r) and antenna a:
 
 * ``q_k = (m k) mod 192``, taken non-negative.
 * ``R = sum over k = 0..7 of P[a][r][k] * tw[q_k]``, complex, with 18-bit parts.
-* ``R' = R >>> 3``, applied to both parts, which fits 15 bits.
-* ``E[a] = (Re(R')^2 + Im(R')^2) >>> 13``, the upper 16 bits of the 29-bit
-  magnitude squared.
+* ``R' = R >>> 2``, applied to both parts, which fits 16 bits.
+* ``E[a] = min((Re(R')^2 + Im(R')^2) >>> 12, 65535)``, the 16 bits above the
+  12 lowest of the magnitude squared, saturated.
+
+The scaling puts a full-scale peak near the top of the 16-bit energy. A
+peak with every partial at 255 and m = 0 gives R' = 15,810 and E = 61,024, so
+a strong bin gains up to about 122,000 per pass and saturates after about 17
+passes. Larger magnitudes need partials that real signals do not give (both
+parts of every partial at their limits), and the energy saturates there.
 
 Bins and passes
 ~~~~~~~~~~~~~~~

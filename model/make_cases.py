@@ -1,0 +1,558 @@
+"""Writes the testbench's input cases and expected results into tests/cases/.
+
+For every case NAME:
+
+* NAME.beats.hex   one 48-bit input beat a line, 12 hex digits
+* NAME.expect.hex  one expected 64-bit result word a line, 16 hex digits
+* NAME.meta.hex    line 1: number of beats, line 2: number of expected words
+                   (hex, 8 digits); further lines only where the case says so
+
+Every file starts with `//` comment lines, which $readmemh skips.  The bench
+plays each case after a reset; the pacing of the beats is the bench's and does
+not change the results, provided out_ready is high except where a meta file
+asks for a hold.
+
+Timing margins (see model/acq_model.py): the model cannot know the engine's
+processing and output latency, so configuration packets are placed either
+clearly while busy (after an accepted start and before the data beat that
+completes the run's last needed sample) or clearly idle: at least
+IDLE_MARGIN = 3,072 data beats after that beat (2,048 data beats that a bench
+offering a beat every cycle can push while the last offset is still pending,
+plus 1,024 beats, i.e. at least 1,024 cycles, for the last offset's lanes, the
+sorter and the output), and at least 256 data beats after a refused start or
+after a held word is released (the status word is loaded within a few cycles).
+run_model(strict=True) checks every case against these windows.
+
+Usage: python3 model/make_cases.py [OUTDIR]
+"""
+
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import acq_model as M  # noqa: E402
+
+# ---------------------------------------------------------------------------
+# Seeds, one per case
+# ---------------------------------------------------------------------------
+SEED_WORKLOAD = 1001
+SEED_WINDOW_STARTS = 1002
+SEED_REFERENCE_REALIGN = 1003
+SEED_REFUSED_STARTS = 1004
+SEED_RESET_AFTER = 1005
+SEED_RANDOM_START = 1006
+SEED_SATURATION = 1007
+SEED_MARKER_AND_GRID = 1008
+SEED_BACKPRESSURE = 1009
+
+# margins in data beats
+IDLE_MARGIN = M.IDLE_MARGIN_DATA_BEATS      # 3072, after a run's last needed beat
+REFUSAL_GAP = 256                           # after a refused start or a released hold
+TAIL = 256                                  # data beats after the last run's end
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_OUT = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
+
+# The decimated sample u is centred on data beat 4u - 6.5 (group delay of the
+# two halfband stages), so a sample held on beats 4u - 8 .. 4u - 5 lands on u.
+ALIGN = -8
+
+
+def random_refs(rng):
+    """Three random 512-sample references, I and Q in -8..7."""
+    return rng.integers(-8, 8, (3, 512)), rng.integers(-8, 8, (3, 512))
+
+
+class Case:
+    """Builds a beat stream: data beats (noise plus placed signal copies)
+    with configuration packets inserted between them."""
+
+    def __init__(self, name, seed, noise=150.0, description=""):
+        self.name = name
+        self.description = description
+        self.rng = np.random.default_rng(seed)
+        self.noise = noise
+        self.t = 0                    # data beats so far
+        self.configs = []             # (data position, beat, order)
+        self.copies = []              # (t0, complex (2, n) signal)
+        self.refs = (np.zeros((3, 512), int), np.zeros((3, 512), int))
+        self.extra_meta = []          # (value, comment) extra meta lines
+
+    # -- configuration -------------------------------------------------------
+    def cfg(self, *beats):
+        for b in beats:
+            self.configs.append((self.t, b, len(self.configs)))
+
+    def load_refs(self, ref_i, ref_q, first=0, last=None):
+        """Reference begin (if first == 0) and data packets first..last-1."""
+        beats = M.reference_load(ref_i, ref_q)
+        last = M.REF_PACKETS if last is None else last
+        if first == 0:
+            self.cfg(beats[0])
+            self.refs = (ref_i, ref_q)
+        self.cfg(*beats[1 + first:1 + last])
+
+    def start(self):
+        """Start packet here; returns (p, u0)."""
+        p = self.t
+        self.cfg(M.start_packet())
+        return p, M.first_sample(p)
+
+    # -- data --------------------------------------------------------------
+    def data(self, n):
+        self.t += n
+
+    def data_to(self, t):
+        self.t = max(self.t, t)
+
+    def align_mod4(self, residue):
+        """Add 0..3 data beats so that the data count is = residue mod 4."""
+        self.t += (residue - self.t) % 4
+
+    def copy(self, u0, n, ref_i, ref_q, m, amp, gain1=0.7j, length=512):
+        """Place amp * ref (held for 4 beats a sample) * exp(j 2 pi m t/49152)
+        so that acquisition sample n (of the acquisition with first sample
+        u0) carries reference sample 0.  Antenna 1 gets gain1 times it."""
+        ref = (np.asarray(ref_i) + 1j * np.asarray(ref_q))[:length]
+        t0 = 4 * (u0 + n) + ALIGN
+        t = t0 + np.arange(4 * length)
+        s = amp * ref[np.arange(4 * length) // 4] * np.exp(2j * np.pi * m * t / 49152.0)
+        self.copies.append((t0, np.stack([s, gain1 * s])))
+
+    @staticmethod
+    def run_end(u0, w, count, period):
+        """Data index of the beat that completes the run's last needed sample."""
+        return 4 * (u0 + w + (count - 1) * period + M.OFFSETS - 1 + M.TRIGGER_LAG) + 3
+
+    def to_idle(self, u0, w=0, count=1, period=128, extra=0):
+        """Advance to the first data position where the engine is surely idle."""
+        self.data_to(self.run_end(u0, w, count, period) + 1 + IDLE_MARGIN + extra)
+
+    def mid_run(self, u0, frac=0.5, w=0, count=1, period=128):
+        """Advance to a data position clearly inside the run (busy)."""
+        end = self.run_end(u0, w, count, period)
+        self.data_to(int(self.t + frac * (end - self.t)))
+
+    def marker(self, opcode):
+        """A data-like beat with antenna 0 I at -2048: a configuration packet
+        (its samples are lost) with the given opcode and a sample-like payload."""
+        payload = int(self.rng.integers(0, 1 << 32))
+        self.cfg(M.config_beat(opcode, payload))
+
+    # -- build ---------------------------------------------------------------
+    def build(self):
+        n = self.t
+        sig = np.zeros((2, n), dtype=complex)
+        for t0, s in self.copies:
+            lo, hi = max(t0, 0), min(t0 + s.shape[1], n)
+            if hi > lo:
+                sig[:, lo:hi] += s[:, lo - t0:hi - t0]
+        noise = self.rng.normal(0.0, self.noise, (4, n))
+        x = np.stack([sig[0].real, sig[0].imag, sig[1].real, sig[1].imag]) + noise
+        x = np.clip(np.rint(x), -2047, 2047).astype(np.int64)
+        data = ((x[0] & 0xFFF) << 36) | ((x[1] & 0xFFF) << 24) \
+            | ((x[2] & 0xFFF) << 12) | (x[3] & 0xFFF)
+        beats = []
+        cfgs = sorted(self.configs, key=lambda c: (c[0], c[2]))
+        ci = 0
+        for t in range(n + 1):
+            while ci < len(cfgs) and cfgs[ci][0] == t:
+                beats.append(cfgs[ci][1])
+                ci += 1
+            if t < n:
+                beats.append(int(data[t]))
+        assert ci == len(cfgs)
+        self.beats = beats
+        return beats
+
+    def config_beat_indices(self):
+        return [i for i, b in enumerate(self.beats) if M.is_config(b)]
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+def case_workload():
+    # Margins: no configuration packet after the start; the run's last needed
+    # sample is complete with data beat 3,131, and 3,012 data beats follow it.
+    c = Case("workload", SEED_WORKLOAD,
+             description="reference load, m0 = -64, w = 0, C = 2, P = 128, start; "
+                         "6,144 data beats (the run needs 3,132; the bench measures "
+                         "throughput while in_ready throttles)")
+    ri, rq = random_refs(c.rng)
+    c.load_refs(ri, rq)
+    c.cfg(M.grid_packet(-64), M.window_packet(0), M.accum_packet(2, 128))
+    p, u0 = c.start()
+    # root 1 at window offset 37 in both passes, frequency m = 6 (h = 70)
+    c.copy(u0, 37, ri[1], rq[1], m=6, amp=170)
+    c.copy(u0, 128 + 37, ri[1], rq[1], m=6, amp=170, gain1=-0.6 + 0.3j)
+    end = Case.run_end(u0, 0, 2, 128)
+    c.data_to(max(6144, end + 1 + 2500))
+    return c
+
+
+def case_window_starts():
+    # Margins: each window packet and start comes IDLE_MARGIN = 3,072 data beats
+    # after the data beat that completes the previous run's last needed sample
+    # (that beat is 4 (w + 654) + 3 data beats after the start, rounded by
+    # p mod 4), so starts are about 5,700 data beats apart.  (4 x 660 = 2,640
+    # data beats after a start would not even reach that beat for w >= 6.)
+    c = Case("window_starts", SEED_WINDOW_STARTS,
+             description="16 acquisitions with w = 0..15 (C = 1, P = 128 from reset); "
+                         "a copy at acquisition sample 50 peaks at o = 50 - w; starts at "
+                         "data counts = 0, 1, 2, 3 mod 4; each start >= 3,072 data beats "
+                         "after the previous run's last needed beat")
+    ri, rq = random_refs(c.rng)
+    c.load_refs(ri, rq)
+    # acquisition 0 relies on the reset values w = 0, m0 = -64, C = 1, P = 128
+    for j in range(16):
+        w = j
+        if j:
+            c.cfg(M.window_packet(w))
+        c.align_mod4(j % 4)
+        p, u0 = c.start()
+        root = j % 3
+        m = -36 + 5 * j                       # h = 28 .. 103
+        c.copy(u0, 50, ri[root], rq[root], m=m, amp=160,
+               gain1=np.exp(1j * 0.4 * j) * 0.8)
+        if j < 15:
+            c.to_idle(u0, w)
+        else:
+            c.data_to(Case.run_end(u0, w, 1, 128) + 1 + TAIL)
+    return c
+
+
+def case_reference_realign():
+    # Margins: the dropped begin and 100 data packets sit at 40 % of the first
+    # run, 1,572 data beats before its last needed beat (clearly busy); the
+    # rest of load B comes 3,072 data beats after that beat (clearly idle); the
+    # fresh load comes 256 data beats after the refused start.
+    c = Case("reference_realign", SEED_REFERENCE_REALIGN,
+             description="run with load A; load B begin + 100 packets dropped during "
+                         "it; packets 100..383 of B after it (count 384 -> 385, not "
+                         "written); start refused; fresh load C; start accepted")
+    ra_i, ra_q = random_refs(c.rng)
+    rb_i, rb_q = random_refs(c.rng)
+    rc_i, rc_q = random_refs(c.rng)
+    c.load_refs(ra_i, ra_q)
+    p, u0 = c.start()
+    c.copy(u0, 90, ra_i[2], ra_q[2], m=-20, amp=170)
+    c.mid_run(u0, 0.4)
+    c.load_refs(rb_i, rb_q, 0, 100)          # dropped: begin + 100 data = 101
+    c.to_idle(u0)
+    c.load_refs(rb_i, rb_q, 100, 384)        # accepted, count 384 -> 385, not written
+    c.data(64)
+    c.start()                                # refused: reference load not complete
+    c.data(REFUSAL_GAP)
+    c.load_refs(rc_i, rc_q)                  # fresh begin + 384
+    c.data(17)
+    p, u0 = c.start()
+    c.copy(u0, 11, rc_i[0], rc_q[0], m=25, amp=170)
+    c.data_to(Case.run_end(u0, 0, 1, 128) + 1 + TAIL)
+    return c
+
+
+def case_refused_starts():
+    # Margins: 256 data beats after each refused start before the next packet;
+    # nothing after the accepted start.
+    c = Case("refused_starts", SEED_REFUSED_STARTS,
+             description="start before any load (refused: load); C = 0, P = 100 "
+                         "(refused: all three reasons); load; C = 0 (refused: count); "
+                         "C = 1, P = 127 (refused: period); P = 128 (accepted)")
+    ri, rq = random_refs(c.rng)
+    c.data(40)
+    c.start()                                # reasons: load
+    c.data(REFUSAL_GAP)
+    c.cfg(M.accum_packet(0, 100))
+    c.start()                                # reasons: load, count, period
+    c.data(REFUSAL_GAP)
+    c.load_refs(ri, rq)
+    c.cfg(M.accum_packet(0, 128))
+    c.start()                                # reasons: count
+    c.data(REFUSAL_GAP)
+    c.cfg(M.accum_packet(1, 127))
+    c.start()                                # reasons: period
+    c.data(REFUSAL_GAP)
+    c.cfg(M.accum_packet(1, 128))
+    c.align_mod4(2)
+    p, u0 = c.start()
+    c.copy(u0, 64, ri[0], rq[0], m=-3, amp=170)
+    c.data_to(Case.run_end(u0, 0, 1, 128) + 1 + TAIL)
+    return c
+
+
+def case_reset_after():
+    # Margins: nothing after the start; 256 data beats after the last needed one.
+    c = Case("reset_after", SEED_RESET_AFTER,
+             description="played right after a reset that interrupts traffic: the "
+                         "first beat (a grid packet) is offered in the first cycle "
+                         "after reset; m0 = -40, w = 5, C = 1, P = 128")
+    ri, rq = random_refs(c.rng)
+    c.cfg(M.grid_packet(-40), M.window_packet(5), M.accum_packet(1, 128))
+    c.load_refs(ri, rq)
+    p, u0 = c.start()
+    c.copy(u0, 5 + 100, ri[2], rq[2], m=-10, amp=170)     # o = 100, h = 30
+    c.data_to(Case.run_end(u0, 5, 1, 128) + 1 + TAIL)
+    return c
+
+
+def case_random_start():
+    # Margins: nothing after the start; 256 data beats after the last needed one.
+    c = Case("random_start", SEED_RANDOM_START, noise=300.0,
+             description="window start 0 as the very first beat, load, start before "
+                         "any data beat (p = 0, u0 = 0); a strong copy from data beat 0 "
+                         "on, so the results depend on the front end's zero history")
+    ri, rq = random_refs(c.rng)
+    c.cfg(M.window_packet(0))
+    c.load_refs(ri, rq)
+    p, u0 = c.start()
+    c.copy(u0, 0, ri[0], rq[0], m=12, amp=200)
+    c.copy(u0, 1, ri[1], rq[1], m=-12, amp=140)
+    c.data_to(Case.run_end(u0, 0, 1, 128) + 1 + TAIL)
+    return c
+
+
+def run_pattern(rng, n, runs=(3, 4, 5, 6)):
+    """n values of +-7 in runs of random length (low-pass, so that the
+    pattern keeps its full scale through the halfband stages); the pattern
+    is periodic, so the last run is cut where it would wrap."""
+    out = []
+    sign = int(rng.choice([-7, 7]))
+    while len(out) < n:
+        out += [sign] * int(rng.choice(runs))
+        sign = -sign
+    out = np.array(out[:n])
+    if out[-1] == out[0]:
+        out[-1] = -out[0]
+    return out
+
+
+SAT_COUNT = 32
+SAT_M = 0            # signal frequency (0: no rotation, so no clipping loss)
+SAT_M0 = -68         # grid base, tuned so that the saturated range starts at h = 63
+
+
+def case_saturation():
+    """C = 32 at full scale.
+
+    A full-scale peak gains about 122,000 per pass, so it saturates after
+    about 17 passes.
+
+    References: a 64-sample base pattern b with I, Q in {-7, 7} in runs of 3
+    to 6 equal values (so that it keeps its full scale through the halfband
+    stages), repeated 8 times; root 0 = root 1 = b, root 2 = j b (equal
+    energies wherever the bins saturate, so saturated bins tie across roots).
+    The signal is that pattern at full scale (+-2047, no frequency offset, so
+    no clipping loss), periodic with 64 samples, so every pass peaks at
+    offsets o1 = 21 and o1 + 64 and the saturated bins tie across offsets too.
+    With m0 = -68 the peak is at h = 68 and the saturated range (about 3 %
+    margin on either side of 2^21 - 1) starts at h = 63 in lane 1 and runs
+    into lane 2: the best eight are (21, 63, 0..2), (21, 64, 0..2),
+    (21, 65, 0..1), so the sorter must order ties by o before h (the bins
+    (85, 63, r) tie too) and by h then r across lanes.
+
+    Margins: nothing after the start; 256 data beats after the last needed one.
+    """
+    c = Case("saturation", SEED_SATURATION, noise=20.0,
+             description="C = 32, P = 128, w = 0, m0 = -68: full-scale periodic "
+                         "signal; the eight best bins are saturated and tie")
+    base = np.stack([run_pattern(c.rng, 64), run_pattern(c.rng, 64)])
+    bi = np.tile(base[0], 8)
+    bq = np.tile(base[1], 8)
+    ri = np.stack([bi, bi, -bq])            # j (bi + j bq) = -bq + j bi
+    rq = np.stack([bq, bq, bi])
+    c.load_refs(ri, rq)
+    c.cfg(M.accum_packet(SAT_COUNT, 128), M.grid_packet(SAT_M0))
+    p, u0 = c.start()
+    o1 = 21
+    n_total = SAT_COUNT * 128 + 512 + 64
+    # full-scale copy: amplitude 2047/7 per reference unit, clipped to 2047
+    c.copy(u0, o1, np.tile(bi[:64], n_total // 64 + 1), np.tile(bq[:64], n_total // 64 + 1),
+           m=SAT_M, amp=2047.0 / 7.0, gain1=1.0,
+           length=(n_total // 64 + 1) * 64)
+    c.data_to(Case.run_end(u0, 0, SAT_COUNT, 128) + 1 + TAIL)
+    return c
+
+
+def case_marker_and_grid():
+    # Margins: the markers dropped during the runs are 1,310 (run A) and 2,392
+    # (run B) data beats before the run's last needed beat (clearly busy); the
+    # grid and accumulation packets of run B come 3,072 data beats after run
+    # A's last needed beat (clearly idle).
+    c = Case("marker_and_grid", SEED_MARKER_AND_GRID,
+             description="run A with m0 = -128 (peak at h = 0, m = -128) with a "
+                         "-2048 marker (opcode 0) dropped during it; an idle -2048 "
+                         "marker (opcode 0, ignored, samples lost, not counted as data) "
+                         "right before run B's start; run B with m0 = 127, C = 2, "
+                         "P = 200 (peak at h = 127, m = 254) with a -2048 marker "
+                         "(opcode 15) dropped")
+    ri, rq = random_refs(c.rng)
+    c.load_refs(ri, rq)
+    c.cfg(M.grid_packet(-128))
+    p, u0 = c.start()
+    # m = -128 is the same rotation as m = 64 (q = m k mod 192); 64 keeps the
+    # segment-internal phase drift small
+    c.copy(u0, 70, ri[1], rq[1], m=64, amp=200)
+    c.mid_run(u0, 0.5)
+    c.marker(0)                              # dropped while busy: count 1
+    c.to_idle(u0)
+    c.cfg(M.grid_packet(127), M.accum_packet(2, 200))
+    c.data(100)
+    c.align_mod4(3)                          # p = 3 mod 4: one more data beat would move u0
+    c.marker(0)                              # idle: ignored, not a data beat
+    p, u0 = c.start()
+    # m = 254 is the same rotation as m = 62; one copy per pass (P = 200, so
+    # offsets 128..199 between the passes are skipped)
+    c.copy(u0, 33, ri[0], rq[0], m=62, amp=200)
+    c.copy(u0, 200 + 33, ri[0], rq[0], m=62, amp=200, gain1=0.5 - 0.5j)
+    c.mid_run(u0, 0.3, count=2, period=200)
+    c.marker(15)                             # dropped while busy: count 1
+    c.data_to(Case.run_end(u0, 0, 2, 200) + 1 + TAIL)
+    return c
+
+
+def case_backpressure():
+    # Margins: the dropped grid packet is 1,310 data beats before the last
+    # needed beat; the second start is 3,372 data beats after it (300 past
+    # IDLE_MARGIN, so word 7 is surely loaded and held); the accumulation
+    # packet and the last start come 256 data beats after the hold ends.
+    c = Case("backpressure", SEED_BACKPRESSURE,
+             description="run (C = 1) with a grid packet dropped during it (words "
+                         "carry 1); the bench holds word 7 until the beat in meta line 4, a "
+                         "second start, has been accepted: it is dropped, so a status "
+                         "word with dropped = 2 follows; then C = 0 and a start "
+                         "(refused: count) show the engine idle again")
+    ri, rq = random_refs(c.rng)
+    c.load_refs(ri, rq)
+    p, u0 = c.start()
+    c.copy(u0, 120, ri[2], rq[2], m=-40, amp=170)
+    c.mid_run(u0, 0.5)
+    c.cfg(M.grid_packet(-30))                # dropped: count 1
+    c.to_idle(u0)                            # word 7 is surely loaded and held here
+    c.data(300)
+    c.start()                                # dropped while word 7 is held: count 2
+    c.data(REFUSAL_GAP)
+    c.cfg(M.accum_packet(0, 128))
+    c.start()                                # refused: count
+    c.data(TAIL)
+    return c
+
+
+CASES = [case_workload, case_window_starts, case_reference_realign,
+         case_refused_starts, case_reset_after, case_random_start,
+         case_saturation, case_marker_and_grid, case_backpressure]
+
+
+# ---------------------------------------------------------------------------
+# Checks of the generated outcome
+# ---------------------------------------------------------------------------
+
+def check_case(c, words, det):
+    """Sanity checks that each case shows what it is about."""
+    f = [M.decode_word(w) for w in words]
+    name = c.name
+    starts = det["starts"]
+    if name == "workload":
+        assert len(words) == 8 and det["data_beats"] >= 6000
+        assert det["data_beats"] >= starts[0]["t_end"] + 1 + 2500
+        assert f[0]["offset"] == 37 and f[0]["root"] == 1
+    elif name == "window_starts":
+        assert len(words) == 128
+        for j in range(16):
+            top = f[8 * j]
+            assert top["offset"] == 50 - j and top["root"] == j % 3, (j, top)
+        assert sorted({s["p"] % 4 for s in starts}) == [0, 1, 2, 3]
+    elif name == "reference_realign":
+        assert len(words) == 17
+        assert all(x["dropped"] == 101 and not x["status"] for x in f[:8])
+        assert f[8]["status"] and f[8]["refused"] and f[8]["reasons"] == 1
+        assert f[9]["offset"] == 11 and f[9]["root"] == 0
+    elif name == "refused_starts":
+        assert [x["reasons"] for x in f[:4]] == [1, 7, 2, 4]
+        assert all(x["refused"] for x in f[:4]) and len(words) == 12
+        assert f[4]["offset"] == 64 and f[4]["root"] == 0
+    elif name == "reset_after":
+        assert f[0]["offset"] == 100 and f[0]["root"] == 2 and abs(f[0]["freq"] + 10) <= 2
+    elif name == "random_start":
+        assert f[0]["offset"] == 0
+    elif name == "saturation":
+        assert len(words) == 8 and all(x["saturated"] for x in f)
+        keys = [(x["offset"], x["freq"] - SAT_M0, x["root"]) for x in f]
+        assert keys == sorted(keys)
+        lanes = {k[1] // 32 for k in keys}
+        assert len(lanes) >= 2 and len({k[2] for k in keys}) == 3, keys
+        bins = starts[0]["bins"]
+        sat = np.argwhere(bins == M.E_SAT)
+        assert len({int(o) for o, _, _ in sat}) >= 2   # ties across offsets too
+        assert keys[0] == (21, 63, 0) and keys[-1] == (21, 65, 1), keys
+    elif name == "marker_and_grid":
+        assert len(words) == 16
+        assert f[0]["freq"] == -128 and f[0]["offset"] == 70
+        assert f[8]["freq"] == 254 and f[8]["offset"] == 33
+        assert all(x["dropped"] == 1 for x in f)
+    elif name == "backpressure":
+        assert len(words) == 10
+        assert all(x["dropped"] == 1 for x in f[:8])
+        assert f[8]["status"] and not f[8]["refused"] and f[8]["dropped"] == 2
+        assert f[9]["refused"] and f[9]["reasons"] == 2 and f[9]["dropped"] == 0
+
+
+# ---------------------------------------------------------------------------
+# Writing
+# ---------------------------------------------------------------------------
+
+HEADER = "// Generated by model/make_cases.py (case %s) -- do not edit; run python3 model/make_cases.py."
+
+
+def write_case(c, outdir):
+    beats = c.build()
+    held = {}
+    if c.name == "backpressure":
+        hold_beat = c.config_beat_indices()[-3]       # the second start
+        assert (beats[hold_beat] >> 32) & 0xF == M.OP_START
+        held = {7: hold_beat}
+        c.extra_meta = [(7, "line 3: index of the result word to hold (0-based)"),
+                        (hold_beat, "line 4: hold that word (out_ready low while it is "
+                                    "offered) until input beat of this index (0-based, "
+                                    "a start packet) has been accepted, then accept it")]
+    words, det = M.run_model(beats, held_until=held, strict=True, details=True)
+    check_case(c, words, det)
+    hdr = HEADER % c.name
+    with open(os.path.join(outdir, c.name + ".beats.hex"), "w") as f:
+        f.write(hdr + "\n// " + c.description + "\n")
+        f.writelines("%012x\n" % b for b in beats)
+    with open(os.path.join(outdir, c.name + ".expect.hex"), "w") as f:
+        f.write(hdr + "\n")
+        f.writelines("%016x\n" % w for w in words)
+    with open(os.path.join(outdir, c.name + ".meta.hex"), "w") as f:
+        f.write(hdr + "\n")
+        f.write("// line 1: number of beats; line 2: number of expected words")
+        f.write("".join("; " + cm for _, cm in c.extra_meta) + "\n")
+        f.write("%08x\n%08x\n" % (len(beats), len(words)))
+        f.writelines("%08x\n" % v for v, _ in c.extra_meta)
+    return beats, words, det
+
+
+def summary_line(c, beats, words, det):
+    n_data = det["data_beats"]
+    return "%-18s beats %7d (data %7d, config %5d)  words %3d" % (
+        c.name, len(beats), n_data, len(beats) - n_data, len(words))
+
+
+def main(argv):
+    outdir = argv[1] if len(argv) > 1 else DEFAULT_OUT
+    os.makedirs(outdir, exist_ok=True)
+    t0 = time.time()
+    for make in CASES:
+        c = make()
+        beats, words, det = write_case(c, outdir)
+        print(summary_line(c, beats, words, det))
+    print("done in %.1f s" % (time.time() - t0))
+
+
+if __name__ == "__main__":
+    main(sys.argv)
