@@ -8,9 +8,11 @@ module ICGx1_ASAP7_75t_L (
 
   reg open;
 
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE)
     if (!CLK)
       open = ENA | SE;
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & open;
 
