@@ -90,7 +90,7 @@ k = 0 to 7:
 with complex integer products, ``(xi + j xq)(ri - j rq) = (xi ri + xq rq) +
 j (xq ri - xi rq)``. S has 19-bit parts. The partial is
 
-    P[a][r][k] = sat(S >>> 9, -256, 255)
+    P[a][r][k] = sat(S >>> 8, -512, 511)
 
 applied to the real and the imaginary part alike, giving 10-bit I and Q. Per
 offset there are 48 partials (960 bits).
@@ -120,14 +120,14 @@ Rotation and energy
 For bin (n, h, r) and antenna a:
 
 * ``q_k = (m k) mod 192``, taken non-negative.
-* ``R = sum over k = 0..7 of P[a][r][k] * tw[q_k]``, complex, with 18-bit parts.
-* ``R' = R >>> 2``, applied to both parts, which fits 16 bits.
+* ``R = sum over k = 0..7 of P[a][r][k] * tw[q_k]``, complex, with 19-bit parts.
+* ``R' = R >>> 3``, applied to both parts, which fits 16 bits.
 * ``E[a] = min((Re(R')^2 + Im(R')^2) >>> 12, 65535)``, the 16 bits above the
   12 lowest of the magnitude squared, saturated.
 
 The scaling puts a full-scale peak near the top of the 16-bit energy. A
-peak with every partial at 255 and m = 0 gives R' = 15,810 and E = 61,024, so
-a strong bin gains up to about 122,000 per pass and saturates after about 17
+peak with every partial at 511 and m = 0 gives R' = 15,841 and E = 61,263, so
+a strong bin gains up to about 122,500 per pass and saturates after about 17
 passes. Larger magnitudes need partials that real signals do not give (both
 parts of every partial at their limits), and the energy saturates there.
 

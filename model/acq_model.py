@@ -232,7 +232,7 @@ def partials(xi, xq, ref_i, ref_q, base, n_offsets=OFFSETS):
     ein = "aoki,rki->oark"
     s_re = np.einsum(ein, wi, ri) + np.einsum(ein, wq, rq)
     s_im = np.einsum(ein, wq, ri) - np.einsum(ein, wi, rq)
-    return (np.clip(s_re >> 9, -256, 255), np.clip(s_im >> 9, -256, 255))
+    return (np.clip(s_re >> 8, -512, 511), np.clip(s_im >> 8, -512, 511))
 
 
 def twiddles_for(m0, n_hyp):
@@ -248,8 +248,8 @@ def energies(p_re, p_im, tw_re, tw_im):
     ein = "oark,hk->oarh"
     r_re = np.einsum(ein, p_re, tw_re) - np.einsum(ein, p_im, tw_im)
     r_im = np.einsum(ein, p_re, tw_im) + np.einsum(ein, p_im, tw_re)
-    r_re >>= 2
-    r_im >>= 2
+    r_re >>= 3
+    r_im >>= 3
     return np.minimum((r_re * r_re + r_im * r_im) >> 12, 65535)
 
 

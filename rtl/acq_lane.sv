@@ -54,13 +54,12 @@ module acq_lane #(
   );
 
   // LIVE COPY
-  // The correlator saturates partials to -256..255, so nine bits of each part are kept.
-  logic [17:0] live [48];          // partial j as {I, Q}
+  logic [19:0] live [48];          // partial j as {I, Q}
 
   always_ff @(posedge window_clk) begin
     if (load_in) begin
       for (int j = 0; j < 48; j++)
-        live[j] <= {partials_in[20*j+10 +: 9], partials_in[20*j +: 9]};
+        live[j] <= partials_in[20*j +: 20];
     end
   end
 
@@ -82,7 +81,7 @@ module acq_lane #(
 
   always_comb begin
     for (int j = 0; j < 48; j++)
-      partials_out[20*j +: 20] = {live[j][17], live[j][17:9], live[j][8], live[j][8:0]};
+      partials_out[20*j +: 20] = live[j];
   end
 
   // SLOT SEQUENCE
@@ -126,15 +125,15 @@ module acq_lane #(
   end
 
   // PARTIAL SELECT
-  logic [143:0] selected;          // segment k at 18k+17:18k
-  logic [143:0] partials;
+  logic [159:0] selected;          // segment k at 20k+19:20k
+  logic [159:0] partials;
   logic [2:0]   pair;              // 2 r + a
 
   assign pair = {stage_slot[SELECT].root[1] ? 2'd2 : {1'b0, stage_slot[SELECT].root[0]}, stage_slot[SELECT].antenna};
 
   always_ff @(posedge window_clk) begin
     for (int k = 0; k < 8; k++)
-      selected[18*k +: 18] <= live[{pair, 3'(k)}];
+      selected[20*k +: 20] <= live[{pair, 3'(k)}];
   end
 
   always_ff @(posedge window_clk)

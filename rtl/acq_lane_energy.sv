@@ -1,7 +1,7 @@
 // Energy of one antenna's rotated sum, squared over two stages.
 module acq_lane_energy (
   input  logic               clk,
-  input  logic signed [15:0] sum_re,     // R >>> 2
+  input  logic signed [15:0] sum_re,     // R >>> 3
   input  logic signed [15:0] sum_im,
   output logic [15:0]        energy
 );

@@ -128,19 +128,19 @@ def test_partial_known_answer():
     p_re, p_im = M.partials(xi, xq, ri, rq, 0)
     # (100 - 50j)(3 + 2j) = 400 + 50j per sample, times 64 = 25600 + 3200j
     assert p_re.shape == (128, 2, 3, 8)
-    assert np.all(p_re == 25600 >> 9) and np.all(p_im == 3200 >> 9)   # 50, 6
-    # >>> 9 rounds toward minus infinity: -19200 / 512 = -37.5 -> -38
+    assert np.all(p_re == 25600 >> 8) and np.all(p_im == 3200 >> 8)   # 100, 12
+    # >>> 8 rounds toward minus infinity: -19200 / 256 = -75 exactly, -19264 / 256 -> -76
     xi[:] = -100
     xq[:] = 0
     ri, rq = _ref(3, 0)
     p_re, p_im = M.partials(xi, xq, ri, rq, 0)
-    assert np.all(p_re == -38) and np.all(p_im == 0)
-    # the only value the saturation can clip: 64 * 2048 = 131072 -> 256 -> 255
+    assert np.all(p_re == -75) and np.all(p_im == 0)
+    # the only value the saturation can clip: 64 * 2048 = 131072 -> 512 -> 511
     xi[:] = -128
     xq[:] = -128
     ri, rq = _ref(-8, -8)
     p_re, p_im = M.partials(xi, xq, ri, rq, 0)
-    assert np.all(p_re == 255) and np.all(p_im == 0)
+    assert np.all(p_re == 511) and np.all(p_im == 0)
 
 
 def test_rotation_energy_known_answer():
@@ -148,10 +148,10 @@ def test_rotation_energy_known_answer():
     p_im = np.zeros((1, 2, 3, 8), dtype=np.int64)
     tw_re, tw_im = M.twiddles_for(0, 2)          # m = 0 and m = 1
     e = M.energies(p_re, p_im, tw_re, tw_im)
-    # m = 0: R = 8 * 100 * 31 = 24800, R' = 6200, E = 6200^2 >> 12 = 9384
-    assert e[0, 0, 0, 0] == 9384
-    r_re = sum(100 * T.TW_RE[k] for k in range(8)) >> 2
-    r_im = sum(100 * T.TW_IM[k] for k in range(8)) >> 2
+    # m = 0: R = 8 * 100 * 31 = 24800, R' = 3100, E = 3100^2 >> 12 = 2346
+    assert e[0, 0, 0, 0] == 2346
+    r_re = sum(100 * T.TW_RE[k] for k in range(8)) >> 3
+    r_im = sum(100 * T.TW_IM[k] for k in range(8)) >> 3
     assert e[0, 1, 2, 1] == (r_re * r_re + r_im * r_im) >> 12
     # negative m: q = (m k) mod 192 taken non-negative
     tw_re, tw_im = M.twiddles_for(-128, 1)
@@ -165,7 +165,7 @@ def test_bin_saturation():
     xq = np.full((2, 32 * 128 + 700), -128, dtype=np.int64)
     ri, rq = _ref(-8, -8)
     one = M.acquisition_bins(xi, xq, ri, rq, 0, -64, 1, 128)
-    assert one[0, 64, 0] == 2 * 61024                        # P = 255, m = 0
+    assert one[0, 64, 0] == 2 * 61263                        # P = 511, m = 0
     many = M.acquisition_bins(xi, xq, ri, rq, 0, -64, 32, 128)
     assert many.max() == M.E_SAT and np.all(many <= M.E_SAT)
     assert np.all(many[:, 64, :] == M.E_SAT)
