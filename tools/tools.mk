@@ -1,0 +1,16 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# A new release of a tool reruns the stages that it builds.
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+
+# SYNTHESIS
+# The script reads rtl/files.f and constraints/func.sdc from the repository's root. The netlist is removed first,
+# so that a failed run leaves none from older sources behind.
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@rm -f $@
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(SYNTH_DIR)/synth.log >&2; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
