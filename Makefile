@@ -1,0 +1,45 @@
+BUILD := build
+LANES ?= 4
+THREADS ?= 4
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/acq_engine.v
+
+# Stages that 'make' builds by default. The layout's make include adds its own.
+STAGES := synth
+LAYOUT_STAGES := floorplan place cts route final
+
+.DEFAULT_GOAL := all
+.PHONY: all synth clean FORCE $(LAYOUT_STAGES)
+
+# SYNTHESIS INPUTS
+HASH := \#
+rtl_list := $(shell sed -e 's@//.*@@' -e 's@$(HASH).*@@' rtl/files.f 2>/dev/null)
+rtl_sources := $(foreach file,$(filter-out +%,$(rtl_list)),$(or $(wildcard $(file)),$(wildcard rtl/$(file)),$(file)))
+SYNTH_INPUTS := $(sort rtl/files.f $(rtl_sources) $(wildcard rtl/*.svh) constraints/func.sdc tools/synth.tcl)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs rather than on their dates. The stamp is rewritten, and so becomes newer
+# than the stage, only when the hashes of STAMP_FILES or the words in STAMP_WORDS change. A missing input fails here.
+%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(STAMP_WORDS)'; sha256sum $(STAMP_FILES); } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_DIR)/inputs.sha: STAMP_FILES = $(SYNTH_INPUTS)
+$(SYNTH_DIR)/inputs.sha: STAMP_WORDS = LANES=$(LANES) $(SYNTH_VERSION)
+
+# TARGETS
+all: $(STAGES)
+
+synth: $(NETLIST)
+
+$(filter-out $(STAGES),$(LAYOUT_STAGES)):
+	@echo "make $@: the layout flow does not provide this stage yet" >&2
+	@exit 1
+
+clean::
+	rm -rf $(SYNTH_DIR)
