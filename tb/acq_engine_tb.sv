@@ -1,0 +1,581 @@
+`timescale 1ns/1ps
+
+module acq_engine_tb;
+
+  // LIMITS
+  localparam int BEATS_MAX       = 1 << 18;
+  localparam int WORDS_MAX       = 1 << 12;
+  localparam int META_MAX        = 16;
+  localparam int RESET_CYCLES    = 16;
+  localparam int DRAIN_CYCLES    = 2000;
+  localparam int NOMINAL_SPACING = 48;    // cycles per beat at 30.72 Msps
+  localparam int WINDOW_DELAY    = 2000;  // cycles after in_ready first falls
+  localparam int WINDOW_BEATS    = 512;   // data beats, 128 samples
+  localparam int HISTORY_SAMPLES = 1024;
+  localparam int HELD_WORD       = 3;     // word held across the mid-traffic reset
+
+  localparam logic [47:0] BEAT_FILL = 48'h800_0_dead_beef;
+  localparam logic [63:0] WORD_FILL = '1;
+
+  // PORTS
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        in_valid  = 1'b0;
+  logic [47:0] in_data   = '0;
+  wire         in_ready;
+  wire         out_valid;
+  wire  [63:0] out_data;
+  logic        out_ready = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [15:0] scan_in   = '0;
+  wire  [15:0] scan_out;
+
+  acq_engine dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .in_ready  (in_ready),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .out_ready (out_ready),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test       = "workload";
+  real   period_ns  = 0.678168;
+  int    seed       = 1;
+  int    source_rng = 1;
+  int    sink_rng   = 1;
+  bit    failed     = 1'b0;
+
+  // CASE
+  logic [47:0] beats    [BEATS_MAX];
+  logic [63:0] expected [WORDS_MAX];
+  logic [31:0] meta     [META_MAX];
+  string       case_name  = "";
+  int          beat_count = 0;
+  int          word_count = 0;
+
+  // OUTCOME
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $error("%s", message);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic string describe(logic [63:0] word);
+    return $sformatf("status %0d refused %0d saturated %0d rank %0d energy %0d offset %0d frequency %0d root %0d reasons %b dropped %0d",
+                     word[63], word[62], word[61], word[60:58], word[57:37], word[36:30],
+                     $signed(word[29:21]), word[20:19], word[18:16], word[15:0]);
+  endfunction
+
+  function automatic string differences(logic [63:0] want, logic [63:0] got);
+    string text = "";
+    if (want[63] != got[63])       text = {text, $sformatf(" status %0d/%0d", want[63], got[63])};
+    if (want[62] != got[62])       text = {text, $sformatf(" refused %0d/%0d", want[62], got[62])};
+    if (want[61] != got[61])       text = {text, $sformatf(" saturated %0d/%0d", want[61], got[61])};
+    if (want[60:58] != got[60:58]) text = {text, $sformatf(" rank %0d/%0d", want[60:58], got[60:58])};
+    if (want[57:37] != got[57:37]) text = {text, $sformatf(" energy %0d/%0d", want[57:37], got[57:37])};
+    if (want[36:30] != got[36:30]) text = {text, $sformatf(" offset %0d/%0d", want[36:30], got[36:30])};
+    if (want[29:21] != got[29:21]) text = {text, $sformatf(" frequency %0d/%0d", $signed(want[29:21]), $signed(got[29:21]))};
+    if (want[20:19] != got[20:19]) text = {text, $sformatf(" root %0d/%0d", want[20:19], got[20:19])};
+    if (want[18:16] != got[18:16]) text = {text, $sformatf(" reasons %b/%b", want[18:16], got[18:16])};
+    if (want[15:0] != got[15:0])   text = {text, $sformatf(" dropped %0d/%0d", want[15:0], got[15:0])};
+    return text;
+  endfunction
+
+  function automatic bit is_config(logic [47:0] beat);
+    return beat[47:36] == 12'h800;
+  endfunction
+
+  function automatic bit is_start(logic [47:0] beat);
+    return is_config(beat) && beat[35:32] == 4'd6;
+  endfunction
+
+  // Random choices come from $random with a state taken from +seed, because
+  // the simulator seeds $urandom only from its own plusarg.
+  function automatic int unsigned draw(inout int state, input int unsigned limit);
+    int unsigned value;
+    value = $random(state);
+    return value % limit;
+  endfunction
+
+  // RESET MODEL
+  // The synchronized reset acts two edges after rst_n changes, in both
+  // directions. The synchronizer starts unknown, so nothing is checked until
+  // the model has seen the reset act.
+  logic   sync_first    = 1'b1;
+  logic   sync_second   = 1'b1;
+  bit     armed         = 1'b0;
+  int     release_edges = 0;
+  longint cycle         = 0;
+  wire    model_reset   = !sync_second;
+  wire    checking      = armed || model_reset;
+
+  always @(posedge clk) begin
+    sync_first  <= rst_n;
+    sync_second <= sync_first;
+    cycle <= cycle + 1;
+    if (!rst_n)
+      release_edges <= 0;
+    else if (release_edges < 1000)
+      release_edges <= release_edges + 1;
+    if (model_reset)
+      armed <= 1'b1;
+  end
+
+  // SOURCE
+  bit source_on      = 1'b0;
+  bit source_gaps    = 1'b0;
+  int source_pace    = 1;
+  int next_beat      = 0;
+  int gap_left       = 0;
+  int hold_word      = -1;
+  int held_beat      = -1;
+  int words_accepted = 0;
+
+  function automatic bit may_offer(int index);
+    if (index == held_beat && hold_word >= 0)
+      return out_valid && !out_ready && words_accepted == hold_word;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (source_on) begin
+      if (in_valid && in_ready) begin
+        next_beat = next_beat + 1;
+        if (source_pace > 1)
+          gap_left = source_pace - 1;
+        else if (source_gaps && draw(source_rng, 4) == 0)
+          gap_left = 1 + draw(source_rng, 3);
+      end
+
+      if (in_valid && !in_ready) begin
+        // beat stays offered
+      end else if (gap_left > 0) begin
+        gap_left = gap_left - 1;
+        in_valid <= 1'b0;
+      end else if (next_beat < beat_count && may_offer(next_beat)) begin
+        in_valid <= 1'b1;
+        in_data  <= beats[next_beat];
+      end else begin
+        in_valid <= 1'b0;
+      end
+    end
+  end
+
+  // SINK
+  typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM} ready_mode_t;
+  ready_mode_t ready_mode = READY_LOW;
+
+  always @(posedge clk) begin
+    int after;
+    after = words_accepted + int'(out_valid && out_ready && !model_reset);
+    case (ready_mode)
+      READY_LOW:    out_ready <= 1'b0;
+      READY_HIGH:   out_ready <= 1'b1;
+      READY_RANDOM: out_ready <= draw(sink_rng, 5) != 0;
+    endcase
+    if (hold_word >= 0 && after == hold_word)
+      out_ready <= 1'b0;
+  end
+
+  // CHECKS
+  int          beats_accepted   = 0;
+  int          data_accepted    = 0;
+  int          starts_accepted  = 0;
+  bit          offsets_done     = 1'b0;
+  bit          nominal          = 1'b0;
+  bit          out_pending      = 1'b0;
+  logic [63:0] out_pending_data = '0;
+  bit          in_pending       = 1'b0;
+  logic [47:0] in_pending_data  = '0;
+  longint      watchdog_limit   = 0;
+
+  always @(posedge clk) begin
+    if (checking && model_reset) begin
+      if (in_ready)
+        fail("in_ready is high while the logic is in reset");
+      if (out_valid)
+        fail("out_valid is high while the logic is in reset");
+      offsets_done <= 1'b1;
+    end
+
+    if (checking && !model_reset) begin
+      // held result word
+      if (out_pending && !out_valid)
+        fail($sformatf("out_valid fell before word %0d was accepted", words_accepted));
+      else if (out_pending && out_data != out_pending_data)
+        fail($sformatf("out_data changed while word %0d was held: %h became %h",
+                       words_accepted, out_pending_data, out_data));
+
+      // own input discipline
+      if (in_pending && rst_n && (!in_valid || in_data != in_pending_data))
+        fail($sformatf("the testbench changed beat %0d before it was accepted", next_beat));
+
+      // in_ready after reset, with no offset pending and at the nominal rate
+      // Words leave only after the last offset, so from the first word until
+      // the next start no offset is pending.
+      if (release_edges == 3 && !in_ready)
+        fail("in_ready did not rise within three cycles after rst_n rose");
+      else if (release_edges > 3 && offsets_done && !in_ready)
+        fail($sformatf("in_ready is low with no offset pending (beat %0d)", beats_accepted));
+      else if (release_edges > 3 && nominal && !in_ready)
+        fail($sformatf("in_ready is low at the nominal rate (beat %0d)", beats_accepted));
+
+      // result words
+      if (out_valid && words_accepted >= word_count)
+        fail($sformatf("an extra result word %h is offered after the %0d expected: %s",
+                       out_data, word_count, describe(out_data)));
+      if (out_valid && out_ready && words_accepted < word_count) begin
+        if (out_data != expected[words_accepted]) begin
+          $display("word %0d of %s at cycle %0d", words_accepted, case_name, cycle);
+          $display("  expected %h: %s", expected[words_accepted], describe(expected[words_accepted]));
+          $display("  received %h: %s", out_data, describe(out_data));
+          $display("  mismatch (expected/received):%s", differences(expected[words_accepted], out_data));
+          fail($sformatf("result word %0d of %s mismatches", words_accepted, case_name));
+        end
+        words_accepted <= words_accepted + 1;
+        offsets_done <= 1'b1;
+      end
+
+      // accepted beats
+      if (in_valid && in_ready) begin
+        beats_accepted <= beats_accepted + 1;
+        if (!is_config(in_data))
+          data_accepted <= data_accepted + 1;
+        if (is_start(in_data)) begin
+          starts_accepted <= starts_accepted + 1;
+          offsets_done <= 1'b0;
+        end
+      end
+    end
+
+    out_pending      <= checking && !model_reset && out_valid && !out_ready;
+    out_pending_data <= out_data;
+    in_pending       <= checking && !model_reset && rst_n && in_valid && !in_ready;
+    in_pending_data  <= in_data;
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (watchdog_limit != 0 && cycle >= watchdog_limit)
+      fail($sformatf("watchdog at cycle %0d: %0d of %0d words and %0d of %0d beats of %s done",
+                     cycle, words_accepted, word_count, next_beat, beat_count, case_name));
+  end
+
+  // THROUGHPUT
+  // The window opens on the first data beat accepted WINDOW_DELAY cycles
+  // after in_ready first falls behind a start, and closes WINDOW_BEATS data
+  // beats later. A stall after the window shows that in_ready still
+  // throttled the input when it closed.
+  bit     measure_on    = 1'b0;
+  longint fall_cycle    = -1;
+  longint window_first  = -1;
+  longint window_last   = -1;
+  int     window_beat   = 0;
+  int     window_stalls = 0;
+  bit     stall_after   = 1'b0;
+
+  always @(posedge clk) begin
+    if (measure_on && armed && !model_reset) begin
+      if (fall_cycle < 0 && starts_accepted > 0 && !in_ready)
+        fall_cycle <= cycle;
+
+      if (in_valid && in_ready && !is_config(in_data)) begin
+        if (window_first < 0 && fall_cycle >= 0 && cycle >= fall_cycle + longint'(WINDOW_DELAY)) begin
+          window_first <= cycle;
+          window_beat  <= data_accepted + 1;
+        end else if (window_first >= 0 && window_last < 0 && data_accepted + 1 == window_beat + WINDOW_BEATS) begin
+          window_last <= cycle;
+        end
+      end
+
+      if (in_valid && !in_ready) begin
+        if (window_first >= 0 && window_last < 0)
+          window_stalls <= window_stalls + 1;
+        if (window_last >= 0)
+          stall_after <= 1'b1;
+      end
+    end
+  end
+
+  // CASE FILES
+  task automatic require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("case file %s is missing", path));
+    else
+      $fclose(handle);
+  endtask
+
+  task automatic load_case(string name);
+    string base;
+    base = {"tests/cases/", name};
+    case_name = name;
+    require_file({base, ".meta.hex"});
+    require_file({base, ".beats.hex"});
+    require_file({base, ".expect.hex"});
+    if (failed)
+      return;
+
+    foreach (meta[i])
+      meta[i] = '1;
+    $readmemh({base, ".meta.hex"}, meta);
+    beat_count = meta[0];
+    word_count = meta[1];
+    if (beat_count <= 0 || beat_count >= BEATS_MAX || word_count < 0 || word_count >= WORDS_MAX) begin
+      fail($sformatf("%s.meta.hex gives %0d beats and %0d words", base, beat_count, word_count));
+      return;
+    end
+
+    // Fill first, so that a short file shows.
+    foreach (beats[i])
+      beats[i] = BEAT_FILL;
+    foreach (expected[i])
+      expected[i] = WORD_FILL;
+    $readmemh({base, ".beats.hex"}, beats);
+    $readmemh({base, ".expect.hex"}, expected);
+    if (beats[beat_count - 1] == BEAT_FILL || beats[beat_count] != BEAT_FILL)
+      fail($sformatf("%s.beats.hex does not hold %0d beats", base, beat_count));
+    if ((word_count > 0 && expected[word_count - 1] == WORD_FILL) || expected[word_count] != WORD_FILL)
+      fail($sformatf("%s.expect.hex does not hold %0d words", base, word_count));
+
+    // Every offset costs 192 cycles and needs at least one new sample of
+    // four data beats, so 64 cycles a beat covers the run with margin.
+    watchdog_limit = cycle + 64 * longint'(beat_count) * longint'(source_pace) + 200000;
+    $display("case %s: %0d beats, %0d result words", name, beat_count, word_count);
+  endtask
+
+  // PLAYBACK
+  task automatic start_case(string name, bit gaps, ready_mode_t mode);
+    load_case(name);
+    words_accepted = 0;
+    next_beat      = 0;
+    gap_left       = 0;
+    source_gaps    = gaps;
+    source_on      = 1'b1;
+    ready_mode     = mode;
+  endtask
+
+  task automatic finish_case();
+    while (!failed && (next_beat < beat_count || words_accepted < word_count))
+      @(negedge clk);
+    repeat (DRAIN_CYCLES)
+      @(negedge clk);
+    $display("case %s done at cycle %0d: %0d beats, %0d words", case_name, cycle, next_beat, words_accepted);
+  endtask
+
+  task automatic reset_engine();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // WORKLOAD SCHEDULE
+  // Read from the configuration ahead of the first start: window start w,
+  // pass count C, pass period P and the data beats p before the start.
+  // Sample 0 of the acquisition is decimated sample p / 4.
+  int schedule_first_sample = 0;
+  int schedule_last_offset  = 0;
+  int schedule_pass_period  = 128;
+  int schedule_window_start = 0;
+
+  task automatic read_schedule();
+    int window_start = 0;
+    int pass_count   = 1;
+    int pass_period  = 128;
+    int data_before  = 0;
+    for (int i = 0; i < beat_count && !is_start(beats[i]); i++) begin
+      if (!is_config(beats[i]))
+        data_before++;
+      else if (beats[i][35:32] == 4'd1)
+        window_start = int'(beats[i][15:0]);
+      else if (beats[i][35:32] == 4'd3) begin
+        pass_count  = int'(beats[i][7:0]);
+        pass_period = int'(beats[i][31:16]);
+      end
+    end
+    schedule_first_sample = data_before / 4;
+    schedule_window_start = window_start;
+    schedule_pass_period  = pass_period;
+    schedule_last_offset  = window_start + (pass_count - 1) * pass_period + 127;
+    $display("schedule: w %0d, C %0d, P %0d, %0d data beats before the start, last offset %0d",
+             window_start, pass_count, pass_period, data_before, schedule_last_offset);
+  endtask
+
+  task automatic report_throughput();
+    int stream_data;
+    int first_sample;
+    int last_sample;
+    int figure;
+
+    if (window_last < 0) begin
+      fail($sformatf("the throughput window did not complete (in_ready fell at cycle %0d, window opened at %0d)",
+                     fall_cycle, window_first));
+      return;
+    end
+
+    stream_data = 0;
+    for (int i = 0; i < beat_count; i++)
+      stream_data += int'(!is_config(beats[i]));
+    first_sample = window_beat / 4 - schedule_first_sample;
+    last_sample  = (window_beat + WINDOW_BEATS) / 4 - schedule_first_sample;
+    figure = int'((4 * (window_last - window_first) + 64'(WINDOW_BEATS / 2)) / 64'(WINDOW_BEATS));
+    $display("window: data beats %0d to %0d (samples %0d to %0d), cycles %0d to %0d, %0d stalled cycles",
+             window_beat, window_beat + WINDOW_BEATS, first_sample, last_sample,
+             window_first, window_last, window_stalls);
+    $display("FIGURE cycles_per_offset %0d", figure);
+
+    // The offset in work trails the newest sample by about one history, so
+    // the window has to close a history before the last offset.
+    if (last_sample > schedule_last_offset + HISTORY_SAMPLES - 64)
+      fail($sformatf("the window reaches sample %0d, too close to last offset %0d", last_sample, schedule_last_offset));
+    if (window_beat + WINDOW_BEATS + 256 > stream_data)
+      fail($sformatf("the window ends at data beat %0d of %0d", window_beat + WINDOW_BEATS, stream_data));
+    if (schedule_pass_period > 128 &&
+        (first_sample - HISTORY_SAMPLES - schedule_window_start) / schedule_pass_period !=
+        (last_sample - HISTORY_SAMPLES - schedule_window_start) / schedule_pass_period)
+      fail("the window spans a gap between passes");
+    if (!stall_after)
+      fail("in_ready no longer throttled the input after the window");
+  endtask
+
+  // MID-TRAFFIC RESET
+  // Words 0 to HELD_WORD - 1 of the first stream are accepted and the next
+  // one is held. rst_n falls while it is held and a beat is offered, and the
+  // first beat of the second stream is offered as rst_n rises.
+  task automatic reset_mid_traffic();
+    int waited;
+    start_case("window_starts", 1'b0, READY_RANDOM);
+    hold_word = HELD_WORD;
+    while (!failed && !(out_valid && words_accepted == HELD_WORD) && next_beat < beat_count)
+      @(negedge clk);
+    repeat (8)
+      @(negedge clk);
+    waited = 0;
+    while (!in_valid && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!in_valid)
+      fail("no beat is offered when rst_n should fall");
+    if (out_valid)
+      $display("rst_n falls at cycle %0d with word %0d held and beat %0d offered", cycle, words_accepted, next_beat);
+    else
+      $display("rst_n falls at cycle %0d with no word held and beat %0d offered", cycle, next_beat);
+
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES)
+      @(posedge clk);
+    @(negedge clk);
+    hold_word = -1;
+    load_case("reset_after");
+    if (failed)
+      return;
+    rst_n          = 1'b1;
+    words_accepted = 0;
+    next_beat      = 0;
+    gap_left       = 0;
+    in_valid       = 1'b1;
+    in_data        = beats[0];
+    source_on      = 1'b1;
+
+    waited = 0;
+    while (!failed && next_beat == 0 && waited < 8) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (next_beat == 0)
+      fail("the first beat after reset was not accepted");
+    $display("first beat after reset accepted %0d cycles after rst_n rose", waited);
+  endtask
+
+  // BACKPRESSURE
+  // The word named in the meta file is held until the start packet that it
+  // names has been accepted. That start is offered only once the word is
+  // offered and held, so it surely meets a held word.
+  task automatic backpressure();
+    start_case("backpressure", 1'b0, READY_HIGH);
+    if (failed)
+      return;
+    if (meta[2] == '1 || meta[3] == '1 || !is_start(beats[meta[3]])) begin
+      fail("backpressure.meta.hex names no held word and start packet");
+      return;
+    end
+    hold_word = meta[2];
+    held_beat = meta[3];
+    while (!failed && next_beat <= held_beat)
+      @(negedge clk);
+    $display("start packet %0d accepted at cycle %0d while word %0d is held", held_beat, cycle, hold_word);
+    hold_word = -1;
+    held_beat = -1;
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    source_rng = seed;
+    sink_rng   = seed ^ 32'h5a5a_1234;
+    $display("test %s, seed %0d, period %0.6f ns", test, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    reset_engine();
+
+    case (test)
+      "workload": begin
+        start_case("workload", 1'b0, READY_HIGH);
+        read_schedule();
+        measure_on = 1'b1;
+        finish_case();
+        report_throughput();
+      end
+      "nominal_rate": begin
+        source_pace = NOMINAL_SPACING;
+        nominal     = 1'b1;
+        start_case("workload", 1'b0, READY_HIGH);
+        finish_case();
+      end
+      "window_starts", "random_start": begin
+        start_case(test, 1'b0, READY_HIGH);
+        finish_case();
+      end
+      "reference_realign", "refused_starts", "saturation", "marker_and_grid": begin
+        start_case(test, 1'b1, READY_RANDOM);
+        finish_case();
+      end
+      "backpressure": begin
+        backpressure();
+        finish_case();
+      end
+      "reset_mid_traffic": begin
+        reset_mid_traffic();
+        ready_mode = READY_RANDOM;
+        finish_case();
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
