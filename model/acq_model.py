@@ -53,7 +53,7 @@ except ImportError:  # run as a script or imported with model/ on sys.path
 # Parameters and field layouts
 # --------------------------------------------------------------------------
 
-LANES_DEFAULT = 4
+LANES_DEFAULT = 3
 HYP_PER_LANE = 32
 OFFSETS = 128
 ROOTS = 3

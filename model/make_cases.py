@@ -26,7 +26,10 @@ run_model(strict=True) checks every case against these windows.
 Usage: python3 model/make_cases.py [OUTDIR]
 """
 
+import filecmp
 import os
+import shutil
+import tempfile
 import sys
 import time
 
@@ -388,7 +391,7 @@ def case_marker_and_grid():
                          "-2048 marker (opcode 0) dropped during it; an idle -2048 "
                          "marker (opcode 0, ignored, samples lost, not counted as data) "
                          "right before run B's start; run B with m0 = 127, C = 2, "
-                         "P = 200 (peak at h = 127, m = 254) with a -2048 marker "
+                         "P = 200 (peak at h = 95, m = 222) with a -2048 marker "
                          "(opcode 15) dropped")
     ri, rq = random_refs(c.rng)
     c.load_refs(ri, rq)
@@ -405,10 +408,10 @@ def case_marker_and_grid():
     c.align_mod4(3)                          # p = 3 mod 4: one more data beat would move u0
     c.marker(0)                              # idle: ignored, not a data beat
     p, u0 = c.start()
-    # m = 254 is the same rotation as m = 62; one copy per pass (P = 200, so
-    # offsets 128..199 between the passes are skipped)
-    c.copy(u0, 33, ri[0], rq[0], m=62, amp=200)
-    c.copy(u0, 200 + 33, ri[0], rq[0], m=62, amp=200, gain1=0.5 - 0.5j)
+    # m = 222 (the last hypothesis at LANES = 3) is the same rotation as m = 30;
+    # one copy per pass (P = 200, so offsets 128..199 between the passes are skipped)
+    c.copy(u0, 33, ri[0], rq[0], m=30, amp=200)
+    c.copy(u0, 200 + 33, ri[0], rq[0], m=30, amp=200, gain1=0.5 - 0.5j)
     c.mid_run(u0, 0.3, count=2, period=200)
     c.marker(15)                             # dropped while busy: count 1
     c.data_to(Case.run_end(u0, 0, 2, 200) + 1 + TAIL)
@@ -492,7 +495,7 @@ def check_case(c, words, det):
     elif name == "marker_and_grid":
         assert len(words) == 16
         assert f[0]["freq"] == -128 and f[0]["offset"] == 70
-        assert f[8]["freq"] == 254 and f[8]["offset"] == 33
+        assert f[8]["freq"] == 127 + 32 * M.LANES_DEFAULT - 1 and f[8]["offset"] == 33
         assert all(x["dropped"] == 1 for x in f)
     elif name == "backpressure":
         assert len(words) == 10
@@ -544,7 +547,11 @@ def summary_line(c, beats, words, det):
 
 
 def main(argv):
-    outdir = argv[1] if len(argv) > 1 else DEFAULT_OUT
+    check = "--check" in argv
+    args = [a for a in argv[1:] if a != "--check"]
+    outdir = args[0] if args else DEFAULT_OUT
+    if check:
+        outdir = tempfile.mkdtemp(prefix="cases")
     os.makedirs(outdir, exist_ok=True)
     t0 = time.time()
     for make in CASES:
@@ -552,6 +559,17 @@ def main(argv):
         beats, words, det = write_case(c, outdir)
         print(summary_line(c, beats, words, det))
     print("done in %.1f s" % (time.time() - t0))
+
+    # Committed cases must equal freshly generated ones.
+    if check:
+        names = sorted(os.listdir(outdir))
+        stale = [n for n in names
+                 if not filecmp.cmp(os.path.join(outdir, n), os.path.join(DEFAULT_OUT, n), shallow=False)]
+        extra = sorted(set(os.listdir(DEFAULT_OUT)) - set(names))
+        shutil.rmtree(outdir)
+        for name in stale + extra:
+            print("stale:", name)
+        sys.exit(1 if stale or extra else 0)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 // Cell acquisition engine top level.
 module acq_engine #(
-  parameter int LANES = 4                 // 2 to 4
+  parameter int LANES = 3                 // 2 to 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
