@@ -1,5 +1,5 @@
 BUILD := build
-LANES ?= 4
+LANES ?= 3
 THREADS ?= 4
 
 SYNTH_DIR := $(BUILD)/synth

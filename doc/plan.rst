@@ -21,12 +21,21 @@ Parameters
 =========  =========  ========================================================
 name       value      meaning
 =========  =========  ========================================================
-LANES      4          lanes, 2 to 4, each owning 32 frequency hypotheses
-H          32 LANES   frequency hypotheses per acquisition (128 at LANES = 4)
+LANES      3          lanes, 2 to 4, each owning 32 frequency hypotheses
+H          32 LANES   frequency hypotheses per acquisition (96 at LANES = 3)
 OFFSETS    128        window offsets per pass
 ROOTS      3          sync references
 SEGMENTS   8          64-sample segments of one 512-sample reference
 =========  =========  ========================================================
+
+LANES was set after the first synthesis, to come nearest 85,000 placed
+cells. At LANES = 4 the netlist had 88,441 cells (22,504 flops, each with an
+inverter behind it, since the kit's flops have only an inverted output and
+every register keeps its polarity), and the first placement had 99,579 cells
+before hold fixing, about 17% over the plan. The lane itself came to about
+14,500 cells against the planned 13,000. At LANES = 3 the netlist has 74,404
+cells and the placement 83,757, with 12 banks and 15 SRAM macros in all. The
+search then covers 96 hypotheses (60 kHz at 625 Hz spacing).
 
 Arithmetic
 ----------
@@ -318,6 +327,195 @@ The list is cleared by reset and by a load with last_in set and offset_in = 0.
 A new bin enters the list only if it ranks above an entry (the ranking of
 this document), so equal energies keep the earlier bin.
 
+Floorplan
+---------
+
+The engine is one flat hard macro. The lane columns stand side by side in the
+northern part of the core, each with its four banks and the channel between
+them, and the southern band below them holds the stream logic from the input
+pins on the west to the result pins on the east. All sizes below follow from
+the synthesized netlist (LANES = 3, 74,404 cells) and are recomputed by the
+floorplan script on every run, so a new netlist or lane count moves them
+without a change of script.
+
+Outline
+~~~~~~~
+
+We size the core for 62% utilization, counting cells and macros over the core
+area, at a width to height ratio of 1.6. The cell area is the netlist's, grown
+by what the later steps add.
+
+=======================================  ============
+item                                     area (um2)
+=======================================  ============
+12 banks, fakeram7_256x256               33,516.0
+3 stores, fakeram7_64x256                4,668.3
+synthesized cells (74,404)               11,317.4
+scan twins (18,826 flops)                1,372.4
+hold buffers (5,000 planned)             364.5
+clock tree and repair (10% of cells)     1,131.7
+planned cells and macros                 52,370.4
+=======================================  ============
+
+This gives 84,468 um2 of core. The width is a whole number of lane columns,
+and each column pitch is a multiple of 0.432 um, which keeps the bank edges on
+the site grid (0.054 um) and the M5 tracks (0.048 um). The height is a multiple
+of 2.16 um, so that it holds whole rows (0.27 um) and the bank pins land on M4
+tracks (0.048 um).
+
+===================  ======================================
+figure               value
+===================  ======================================
+core                 368.064 x 231.120 um (85,067 um2)
+die                  372.384 x 235.440 um, core 2.16 um inside
+lane pitch           122.688 um
+lane channel         56.188 um
+southern band        63.120 um high
+planned utilization  61.6%
+===================  ======================================
+
+At LANES = 4 (88,441 cells) the same rules gave a core of 414.72 x 259.20 um,
+channels of 37.18 um and a band of 91.2 um.
+
+Lanes
+~~~~~
+
+The lane columns fill the northern 168 um, two banks high (2 x 84 um), and the
+banks sit flush with the core's north edge. In lane L the first two banks by
+name (g_bank[0] below g_bank[1]) stand on the west side mirrored (MY), so that
+their pins face east into the channel, and the last two (g_bank[2] below
+g_bank[3]) stand on the east side in R0 with their pins facing west. The east
+banks of one lane touch the west banks of the next back to back, so no rows
+are left between them.
+
+The channel is 56.19 um wide, well above the 33.5 um that the design review
+asked for, and holds the lane's 2,390 um2 of cells at about 26% density
+before the tree and hold repair. The densest 10.8 um bins read 0.75 after
+placement.
+
+Southern band
+~~~~~~~~~~~~~
+
+The three stores sit on the core's south edge, and 15.8 um of rows remain
+above them. Each channel beside them is as wide as the units that fill it
+need at 40% density over the band's height, and at least 10.8 um.
+
+=================================  ==========  =====================================
+from the west                      width (um)  sized by
+=================================  ==========  =====================================
+ingress and front end              37.56       948.3 um2 of cells
+reference store, MY                33.25
+reference channel                  10.80       the least channel (121.1 um2 of cells)
+history store of antenna 0, MY     33.25
+correlator channel                 91.66       2,314.3 um2 (history and correlator)
+history store of antenna 1, R0     33.25
+fill buffer, broadcast, control,   128.30      the rest of the band
+sorter
+=================================  ==========  =====================================
+
+The two history stores face each other across the correlator channel. The
+reference store's pins face east into its own channel, and its reads cross
+the back of the antenna 0 store on M5 to M7. The band east of the stores is
+sparse, since the sorter, control and broadcast need about 630 um2.
+
+Halos and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4 only (their LEF obstructions), so signals cross
+them on M5 to M7. Rows are cut 1.08 um (20 sites) from each macro's sides and
+0.54 um (2 rows) from its ends. The side halo leaves room along a bank's pin
+edge, where 512 data pins arrive at a 0.144 um pitch, for the router's M4
+stubs and vias, and it costs 4% of a lane channel. The rows' endcaps are tap
+cells, so the short rows of the reference channel have a tap at each end.
+Taps repeat every 25 um in the rows, under the kit's 30 um.
+
+Pins
+~~~~
+
+================================  =====  =====  ==================================================
+port                              edge   layer  place
+================================  =====  =====  ==================================================
+clk                               south  M5     3.2 um from the southwest corner
+rst_n                             west   M4     3.2 um from the southwest corner
+in_valid, in_data, in_ready       west   M4     in bit order, evenly from 6.2 to 61.3 um
+out_valid, out_data, out_ready    east   M4     in bit order, evenly from 6.2 to 61.3 um
+scan_in[i], scan_out[i], scan_en  south  M5     pairs in chain order from the west, evenly from
+                                                12.2 to 366.2 um, scan_en in the middle
+================================  =====  =====  ==================================================
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+The slice script places the lane registers in bit-slice columns in each
+channel before the global placement and locks them, and the rest of the logic
+is placed around them. The word buffers face their bank's read pins. The live
+copy, the partial select and the rotator pipeline are cut into the rotator's
+eight segments, and segment k takes the k-th of eight bands over the height of
+the banks' pins, from rd_out[0] of the lower banks to wd_in[255] of the upper
+ones (20.05 um a band). Partial j belongs to segment j mod 8.
+
+=======================  ====================================  ========  ===========================
+group                    registers                             per lane  height
+=======================  ====================================  ========  ===========================
+word buffers             g_bank[b].u_buffer/word[i]            1,008     rd_out[i] of bank b
+write word               u_accumulator/word[i]                 252       mean of the four wd_in[i]
+live copy                live[j][i]                            960       band j mod 8
+partial select           partials[i]                           160       band i div 20
+products                 u_rotator/product_*[k][i], carried_*  440       band k (carried: band 0)
+first adders             u_rotator/group_*[g][i]               136       bands 2g and 2g + 1
+sums                     u_rotator/sum_*[i]                    32        bands 3 and 4
+=======================  ====================================  ========  ===========================
+
+Each group stands in its own columns, the word buffers in two columns beside
+each bank pair and the write word in two columns in the middle of the
+channel. The script prints the patterns and the counts it found (2,988 a
+lane, 8,964 in all), and writes the slice map (instance, x, y, row) in name
+order, so that a clean checkout gives the same map. scripts/check_slices.py
+reads a DEF and fails every register that lies more than two rows from its
+site.
+
+Scan
+~~~~
+
+After the floorplan every DFFHQN flop is swapped for its SDFH twin under its
+own name, with SE on scan_en. After the global placement the flops are
+stitched into 16 chains of 1,176 or 1,177 flops. The core is cut into 16
+upright strips of equal flop count, and a chain climbs the west half of its
+strip and returns down the east half, so that both ends lie near its pins on
+the south edge. The synchronizer's first stage is put straight ahead of its
+second stage, so that it never ends a chain. SDFH has only QN, so every stage
+inverts, and a chain of an odd length shifts out inverted (10 of the 16). The
+stitch writes the chain list, and repair builds a buffer tree on scan_en.
+
+Power grid
+~~~~~~~~~~
+
+=====  ===============================  ==========  ==========
+layer  use                              width (um)  pitch (um)
+=====  ===============================  ==========  ==========
+M1     rails along the rows             0.018       0.54
+M2     rails along the rows             0.018       0.54
+M5     upright straps, core and macros  0.12        5.4
+M6     straps                           0.288       5.4
+M7     straps                           0.544       5.4
+M8     mesh                             1.6         10.8
+M9     mesh, the block's supply pins    1.6         10.8
+=====  ===============================  ==========  ==========
+
+The M5 straps cross every macro and meet its M4 supply bars. The vias between
+M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
+since the kit's rules want more space than the default arrays. M8 and M9 carry
+no signals. The kit gives them no resistance, so the flow sets 8.4e-3 and
+8.9e-3 for its own drop estimate.
+
+The sign-off feeds the rails at points that stand for the chip's connections
+to the M9 straps. Our estimate feeds them at 16 um bumps on a 50 um grid, with
+the default activity at the slow corner (115 mW, of which 50 mW in the
+SRAMs). The worst drop is 7.6 mV on VDD and 8.7 mV on VSS, against 21 mV (3%
+of 0.7 V), or about 12 mV when scaled to the grid's 160 mW budget. M6 and M7
+carry most of the drop: at a pitch of 10.8 um they gave 10.8 and 16.3 mV at
+LANES = 4.
+
 Clocking
 --------
 
@@ -337,6 +535,11 @@ about 620 um of tree away, and an ideal LVT tree would already need about
 * Registers on port paths lie within 30 ps of the mean register arrival,
   which the port budgets count from.
 * SRAM clock pins join the register tree, not a separate macro tree.
+
+The trunk runs east from the clk pin on M6 and M7 through the free rows of
+the band above the stores (near y = 57 um). Each lane gets a tap on the trunk
+and a spine up the middle of its channel (x = 63.5, 186.2 and 308.9 um at
+LANES = 3).
 
 The tree is measured by our own script over every clock pin (registers, clock
 gates and SRAMs), at each corner and mode, since the skew limit of the

@@ -36,3 +36,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The limits give the scan ports a budget only in shift mode. In functional
+# mode they keep the same 40% share, so that no port is left untimed.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

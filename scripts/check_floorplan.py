@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+from check_slices import read_def
+
+ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef"]
+MACRO_LEFS = ["fakeram7_256x256.lef", "fakeram7_64x256.lef"]
+ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+WEST_PORTS = re.compile(r"^(in_valid|in_data\[\d+\]|in_ready|rst_n)$")
+EAST_PORTS = re.compile(r"^(out_valid|out_data\[\d+\]|out_ready)$")
+SOUTH_PORTS = re.compile(r"^(clk|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+FIRST_STAGE = re.compile(r"sync.*stage1")
+
+
+class Checks:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def expect(self, condition, text):
+        print(("PASS " if condition else "FAIL ") + text)
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_lef_macros(paths):
+    """Size of every macro, and the centre of each signal pin of the block macros."""
+    sizes = {}
+    pins = defaultdict(dict)
+    for path in paths:
+        text = path.read_text()
+        for match in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1\s*$", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+            if "CLASS BLOCK" not in body:
+                continue
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                pin_name, pin_body = pin.groups()
+                if "USE SIGNAL" not in pin_body:
+                    continue
+                rect = re.search(r"LAYER (\S+) ;\s+RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin_body)
+                layer, x0, y0, x1, y1 = rect.groups()
+                pins[name][pin_name] = (layer, (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2)
+    return sizes, pins
+
+
+def settings_from(pairs):
+    settings = {}
+    for pair in pairs:
+        name, _, value = pair.partition("=")
+        settings[name] = value
+    return settings
+
+
+def box(layout, sizes, name):
+    master, _, x, y, orient = layout.components[name]
+    width, height = sizes[master]
+    x, y = x / layout.dbu, y / layout.dbu
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-9 and b[0] < a[2] - 1e-9 and a[1] < b[3] - 1e-9 and b[1] < a[3] - 1e-9
+
+
+def check_outline(checks, layout, sizes, macros, settings):
+    rows = layout.rows
+    core = (min(r[1] for r in rows), min(r[2] for r in rows),
+            max(r[1] + r[4] * r[5] for r in rows), max(r[2] for r in rows))
+    site_height = min(b - a for a, b in zip(sorted({r[2] for r in rows}),
+                                             sorted({r[2] for r in rows})[1:]) if b > a)
+    core = tuple(v / layout.dbu for v in (core[0], core[1], core[2], core[3] + site_height))
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = float(settings.get("CORE_ASPECT_RATIO", 0.625))
+    checks.expect(abs(height / width - aspect) <= 0.02 * aspect,
+                  f"outline: core {width:.3f} x {height:.3f} um, {width / height:.3f}:1 "
+                  f"(target {1 / aspect:.3f}:1)")
+
+    area = defaultdict(float)
+    for name, (master, status, x, y, orient) in layout.components.items():
+        w, h = sizes.get(master, (0.0, 0.0))
+        kind = "macro" if name in macros else ("tap" if master.startswith("TAPCELL") else "cell")
+        area[kind] += w * h
+    utilization = 100.0 * (area["macro"] + area["cell"] + area["tap"]) / (width * height)
+    target = float(settings.get("CORE_UTILIZATION", 62))
+    checks.expect(abs(utilization - target) <= 5.0,
+                  f"utilization: {utilization:.1f}% of the core (target {target:g}% within 5 points); "
+                  f"macros {area['macro']:.0f} um2, cells {area['cell']:.0f} um2, taps {area['tap']:.0f} um2")
+    unplaced = [name for name, entry in layout.components.items() if entry[2] is None]
+    checks.expect(not unplaced, f"placement: {len(unplaced)} instances unplaced")
+    return core
+
+
+def check_macros(checks, layout, sizes, macro_pins, macros, core, settings):
+    banks = defaultdict(list)
+    stores = []
+    for name in macros:
+        master = layout.components[name][0]
+        lane = re.search(r"lane_?\[?(\d+)\]?[./]", name)
+        if master == "fakeram7_256x256" and lane:
+            banks[int(lane.group(1))].append(name)
+        else:
+            stores.append(name)
+
+    # Lane banks: the first two by name up the west side in MY, the last two in R0
+    channel_min = float(settings.get("LANE_CHANNEL_MIN", 33.5))
+    for lane in sorted(banks):
+        names = sorted(banks[lane])
+        orients = [ORIENT.get(layout.components[name][4]) for name in names]
+        boxes = [box(layout, sizes, name) for name in names]
+        checks.expect(len(names) == 4 and orients == ["MY", "MY", "R0", "R0"],
+                      f"lane {lane}: banks in {', '.join(orients)} (MY, MY, R0, R0)")
+        channel = min(boxes[2][0], boxes[3][0]) - max(boxes[0][2], boxes[1][2])
+        checks.expect(channel >= channel_min - 1e-6,
+                      f"lane {lane}: channel {channel:.3f} um (at least {channel_min:g})")
+        top = max(b[3] for b in boxes)
+        checks.expect(abs(top - core[3]) < 0.01, f"lane {lane}: banks flush with the core's north edge")
+
+    # Southern stores: history 0 in MY and history 1 in R0 face each other, the reference store in MY
+    history = sorted(name for name in stores if "hist" in name)
+    reference = [name for name in stores if "ref" in name]
+    wanted = dict(zip(history, ["MY", "R0"]))
+    wanted.update({name: "MY" for name in reference})
+    for name, orient in sorted(wanted.items()):
+        actual = ORIENT.get(layout.components[name][4])
+        checks.expect(actual == orient, f"{name}: {actual} ({orient})")
+    if len(history) == 2:
+        west, east = (box(layout, sizes, name) for name in history)
+        checks.expect(west[2] < east[0], "history stores: antenna 0 west of antenna 1, pins facing")
+
+    # Grid, tracks and overlaps
+    offset, step = layout.tracks[("M4", "Y")]
+    grid = int(0.001 * layout.dbu) or 1
+    for name in sorted(macros):
+        master, status, x, y, orient = layout.components[name]
+        off_grid = x % grid or y % grid
+        off_track = [pin for pin, (layer, _, pin_y) in macro_pins[master].items()
+                     if layer == "M4" and (y + round(pin_y * layout.dbu) - offset) % step]
+        checks.expect(status in ("FIXED", "FIRM", "LOCKED") and not off_grid and not off_track,
+                      f"{name}: {status}, on the manufacturing grid, "
+                      f"{len(off_track)} M4 pins off the tracks")
+    boxes = {name: box(layout, sizes, name) for name in macros}
+    names = sorted(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    checks.expect(not clashes, f"macros: {len(clashes)} overlapping pairs")
+    return boxes
+
+
+def check_keepouts(checks, layout, sizes, macros, boxes, settings):
+    halo_x = float(settings.get("MACRO_HALO_X", 0))
+    halo_y = float(settings.get("MACRO_HALO_Y", 0))
+    grown = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in boxes.values()]
+    inside = 0
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if name in macros or x is None or master.startswith("TAPCELL"):
+            continue
+        cell = box(layout, sizes, name)
+        if any(overlaps(cell, keepout) for keepout in grown):
+            inside += 1
+    checks.expect(inside == 0, f"keep-outs: {inside} cells within {halo_x:g} x {halo_y:g} um of a macro")
+
+
+def check_pins(checks, layout, limits):
+    die = [v / layout.dbu for v in layout.die]
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    signal_layers = {f"M{i}" for i in range(1, int(top_layer[1:]) + 1)}
+    wrong = []
+    for name, (net, direction, layer, x, y) in sorted(layout.pins.items()):
+        if name in ("VDD", "VSS"):
+            checks.expect(layer == supply_layer, f"{name}: supply pins on {layer} ({supply_layer})")
+            continue
+        x, y = x / layout.dbu, y / layout.dbu
+        side = ("west" if x <= die[0] + 0.5 else "east" if x >= die[2] - 0.5 else
+                "south" if y <= die[1] + 0.5 else "north" if y >= die[3] - 0.5 else "inside")
+        expected = ("west" if WEST_PORTS.match(name) else "east" if EAST_PORTS.match(name) else
+                    "south" if SOUTH_PORTS.match(name) else None)
+        if side != expected or layer not in signal_layers:
+            wrong.append(f"{name} on the {side} edge on {layer}")
+    checks.expect(not wrong, f"pins: {len(layout.pins) - 2} on their edges and on signal layers"
+                  + ("" if not wrong else ": " + "; ".join(wrong[:8])))
+    for name, corner_limit in (("clk", 10.0), ("rst_n", 10.0)):
+        _, _, _, x, y = layout.pins[name]
+        distance = (x - layout.die[0] + y - layout.die[1]) / layout.dbu
+        checks.expect(distance <= corner_limit,
+                      f"{name}: {distance:.2f} um from the southwest corner (at most {corner_limit:g})")
+
+
+def trace_forward(layout, loads, outputs, net):
+    """Scan inputs reached from a net through buffers and inverters, with the inversions on the way."""
+    reached = []
+    todo = [(net, 0)]
+    seen = set()
+    while todo:
+        current, parity = todo.pop()
+        if current in seen or current is None:
+            continue
+        seen.add(current)
+        for inst, pin in loads.get(current, ()):
+            master = layout.components.get(inst, ("",))[0]
+            if pin == "SI":
+                reached.append((inst, parity))
+            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                todo.append((outputs.get((inst, "Y")), parity + bool(INVERTER.match(master))))
+    return reached
+
+
+def trace_forward_to_port(layout, loads, outputs, net, port_net):
+    """Inversions from a net to a port's net through buffers and inverters, or None."""
+    todo = [(net, 0)]
+    seen = set()
+    while todo:
+        current, parity = todo.pop()
+        if current == port_net:
+            return parity
+        if current in seen or current is None:
+            continue
+        seen.add(current)
+        for inst, pin in loads.get(current, ()):
+            master = layout.components.get(inst, ("",))[0]
+            if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                todo.append((outputs.get((inst, "Y")), parity + bool(INVERTER.match(master))))
+    return None
+
+
+def check_chains(checks, layout, chain_file):
+    loads = defaultdict(list)
+    outputs = {}
+    for net, terms in layout.nets.items():
+        for inst, pin in terms:
+            loads[net].append((inst, pin))
+            if pin in ("Y", "QN"):
+                outputs[(inst, pin)] = net
+    port_net = {name: entry[0] for name, entry in layout.pins.items()}
+
+    chains = []
+    with open(chain_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "chain":
+                chains.append([])
+            elif len(words) == 2:
+                chains[-1].append(words[1])
+    flops = sorted(name for name, entry in layout.components.items() if entry[0].startswith("SDFH"))
+    plain_flops = [name for name, entry in layout.components.items() if entry[0].startswith("DFFHQN")]
+    listed = [name for chain in chains for name in chain]
+    ports = len([name for name in layout.pins if name.startswith("scan_in[")])
+
+    checks.expect(not plain_flops, f"scan: {len(flops)} scan flops, {len(plain_flops)} plain flops left")
+    checks.expect(len(chains) == ports, f"scan: {len(chains)} chains for {ports} scan_in ports")
+    checks.expect(sorted(listed) == flops, f"scan: every scan flop in exactly one chain "
+                  f"({len(listed)} listed, {len(set(listed))} distinct)")
+    lengths = [len(chain) for chain in chains]
+    checks.expect(max(lengths) - min(lengths) <= 2,
+                  f"scan: chains of {min(lengths)} to {max(lengths)} flops")
+    last_stage = [chain[-1] for chain in chains if FIRST_STAGE.search(chain[-1])]
+    checks.expect(not last_stage, f"scan: {len(last_stage)} chains end on a synchronizer's first stage")
+
+    broken = []
+    parities = []
+    for index, chain in enumerate(chains):
+        source = port_net.get(f"scan_in[{index}]")
+        parity = 0
+        for flop in chain:
+            reached = dict(trace_forward(layout, loads, outputs, source)) if source else {}
+            if flop not in reached:
+                broken.append(f"chain {index} at {flop}")
+                break
+            parity += reached[flop] + 1
+            source = outputs.get((flop, "QN"))
+        else:
+            sink = port_net.get(f"scan_out[{index}]")
+            ends = trace_forward_to_port(layout, loads, outputs, source, sink)
+            if ends is None:
+                broken.append(f"chain {index} at scan_out[{index}]")
+            else:
+                parities.append((parity + ends) % 2)
+    checks.expect(not broken, f"scan: chains connected from scan_in to scan_out"
+                  + ("" if not broken else ": " + "; ".join(broken[:4])))
+    if parities:
+        print(f"      {parities.count(1)} chains shift out inverted, {parities.count(0)} not")
+
+    # Every scan enable reaches the scan_en port through buffers or pairs of inverters
+    pin_net = {}
+    drivers = {}
+    for net, terms in layout.nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+            if pin == "Y":
+                drivers[net] = inst
+    enable = port_net.get("scan_en")
+    stray = 0
+    depth = 0
+    for flop in flops:
+        net = pin_net.get((flop, "SE"))
+        steps = 0
+        inversions = 0
+        while net != enable and net in drivers:
+            master = layout.components[drivers[net]][0]
+            if not (BUFFER.match(master) or INVERTER.match(master)):
+                break
+            inversions += bool(INVERTER.match(master))
+            net = pin_net.get((drivers[net], "A"))
+            steps += 1
+        if net != enable or inversions % 2:
+            stray += 1
+        depth = max(depth, steps)
+    checks.expect(stray == 0, f"scan: every SE reaches scan_en through a buffer tree "
+                  f"at most {depth} deep ({stray} do not)")
+
+
+def check_layers(checks, layout, limits):
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    setup = (ROOT / "flow" / "setup.tcl").read_text() + (ROOT / "flow" / "floorplan.tcl").read_text()
+    signal = set(re.findall(r"set_routing_layers -signal M\d+-(M\d+)", setup))
+    checks.expect(signal == {top_layer}, f"routing: signal layers up to {', '.join(sorted(signal))} "
+                  f"in the flow ({top_layer})")
+    for net in ("VDD", "VSS"):
+        layers = layout.special_layers.get(net, set())
+        wanted = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
+        highest = max(layers, key=lambda layer: int(layer[1:])) if layers else None
+        checks.expect(wanted <= layers and highest == supply_layer,
+                      f"power grid: {net} on {', '.join(sorted(layers))} (up to {supply_layer})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--chains", required=True, help="scan chain list of the stitch")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting of the flow")
+    parser.add_argument("--limits", default=str(ROOT / "signoff" / "acq_engine.limits.toml"))
+    args = parser.parse_args()
+
+    settings = settings_from(args.set)
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    sizes, macro_pins = read_lef_macros([PLATFORM / "lef" / name for name in CELL_LEFS + MACRO_LEFS])
+    layout = read_def(args.def_file)
+    macros = {name for name, entry in layout.components.items() if entry[0] in macro_pins}
+
+    checks = Checks()
+    core = check_outline(checks, layout, sizes, macros, settings)
+    boxes = check_macros(checks, layout, sizes, macro_pins, macros, core, settings)
+    check_keepouts(checks, layout, sizes, macros, boxes, settings)
+    check_pins(checks, layout, limits)
+    check_chains(checks, layout, args.chains)
+    check_layers(checks, layout, limits)
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
