@@ -43,3 +43,11 @@ $(filter-out $(STAGES),$(LAYOUT_STAGES)):
 
 clean::
 	rm -rf $(SYNTH_DIR)
+
+# README PICTURE
+# doc/layout.png is committed; this rule makes it again from the newest layout picture.
+README_PICTURE ?= $(BUILD)/layout/reports/3_place.png
+
+.PHONY: readme-picture
+readme-picture: $(README_PICTURE)
+	convert $< -resize 640x -colors 32 doc/layout.png

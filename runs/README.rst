@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, and each run has a
+short record beside this file. Slack is in ps at the slow corner (SS) in the
+functional mode, and hold at the fast corner (FF). Placed runs have ideal
+clocks. A dash means the stage did not give the figure.
+
+========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
+run                       commit   stage reached  WNS      TNS      hold (FF)  overflow  DRC    cells    cell area (um2)
+========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
+r01_synthesis_lanes4      f60a7c0  synthesis      -188.7   -45647   -          -         -      90,868   -
+r02_placement_lanes4      55c97fc  placement      +17.4    0        -          -         -      99,579   16,185
+r03_placement_lanes3      f60a7c0  placement      +13.3    0        -10.0      -         -      83,757   13,403
+========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
