@@ -6,7 +6,12 @@ requirements and the plan. Each row is a fault that a reader showed with a
 concrete case. The fix is in the specification unless the row
 says otherwise, and the last column names the testbench run (see the testbench notes)
 or the flow run (runs/) that covers it. A row that points to a run that has
-not happened yet stays open.
+not happened yet stays open. The bench rows were closed by the function
+checks of commit d3de524 (all twelve runs pass), and B6 and B7 by the
+placement of run r03: the floorplan check passed 48 of 48 items, and the
+bank reads met setup at SS with 378.8 ps to spare (history stores 245.3 ps,
+reference store 80.9 ps), from an SRAM clock-to-output of 239.8 ps with the
+10% derate.
 
 First review
 ------------
@@ -14,31 +19,31 @@ First review
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
 ====  ========  ==================================  ========================================  ==============================  ======
-O1    serious   offset 1 with w = 0 reads word 32   offset n starts once sample n + 527 is    bench run window_starts (w = 0  open
+O1    serious   offset 1 with w = 0 reads word 32   offset n starts once sample n + 527 is    bench run window_starts (w = 0  closed
                 before sample 527 writes it         complete, 16 samples behind the store     to 15)
-O2    minor     aligned 64-sample reads cannot      one-word reads at any address, five per   bench run window_starts         open
+O2    minor     aligned 64-sample reads cannot      one-word reads at any address, five per   bench run window_starts         closed
                 supply offset 5                     segment, rotated by n mod 16
-L1    serious   56 reference beats dropped in a     reference begin clears the count, and a   bench run reference_realign     open
+L1    serious   56 reference beats dropped in a     reference begin clears the count, and a   bench run reference_realign     closed
                 run leave every later load          load is complete only with exactly 384
                 misaligned                          beats and none dropped
-L2    serious   a refused start gave no output      every start gives output, and a refused   bench run refused_starts        open
+L2    serious   a refused start gave no output      every start gives output, and a refused   bench run refused_starts        closed
                                                     start sends one status word with its
                                                     reasons
-L3    serious   in_ready high for two edges after   in_ready and out_valid ANDed with the     bench run reset_mid_traffic     open
+L3    serious   in_ready high for two edges after   in_ready and out_valid ANDed with the     bench run reset_mid_traffic     closed
                 the logic entered reset             synchronizer's output
 L4    serious   synchronous reset never reached     synchronized reset ORed into every clock  bench runs random_start, four-  open
                 flops behind a closed clock gate    gate's enable                             state simulation
-L5    serious   front-end delay lines hold random   delay lines shift in zeros while in       bench runs random_start (seeds  open
+L5    serious   front-end delay lines hold random   delay lines shift in zeros while in       bench runs random_start (seeds  closed
                 values after reset                  reset, so every start state gives the     1 to 3)
                                                     same samples (in place of an invalid
                                                     output, which would leave sample 0 of an
                                                     early start undefined)
-L6    minor     counts above 16 saturate the peak   saturated flag in the result word and a   bench run saturation (C = 32)   open
+L6    minor     counts above 16 saturate the peak   saturated flag in the result word and a   bench run saturation (C = 32)   closed
                 and its neighbours, which then tie  stated tie order, with no change to the
                                                     function
-L7    minor     the marker 12'h800 is the legal     sources clip to plus or minus 2047, and   bench run marker_and_grid       open
+L7    minor     the marker 12'h800 is the legal     sources clip to plus or minus 2047, and   bench run marker_and_grid       closed
                 sample -2048                        such a beat is a configuration packet
-L8    minor     a twiddle scale of 32 puts 1 and j  scale 31, ties rounded away from zero     model test of all 192 phases,   open
+L8    minor     a twiddle scale of 32 puts 1 and j  scale 31, ties rounded away from zero     model test of all 192 phases,   closed
                 out of 6-bit range                                                            bench run marker_and_grid
 B1    serious   5,048 SRAM inputs need 55 ps of     SRAM clocks tapped early, and one delay   hold at FF on the first routed  open
                 hold at FF, and a scan flop gives   cell per input budgeted                   layout, with the hold-cell
@@ -52,9 +57,9 @@ B4    serious   macro Liberty power (about 78 mW)   a clock gate on every SRAM's
                 was left out of the estimate        enable, and a grid sized for 160 mW       first routed layout
 B5    minor     port registers must lie within      port registers balanced within 30 ps of   sign-off clocks check           open
                 about 34 ps of the mean arrival     the mean arrival
-B6    minor     2 x 84 + 83 um exceeds the 250 um   halos and band height derived from the    floorplan check script          open
+B6    minor     2 x 84 + 83 um exceeds the 250 um   halos and band height derived from the    floorplan check script          closed
                 core before halos                   channels
-B7    minor     the bank-read budget used 218 ps,   budget restated with 240 ps               bank-read paths at SS on the    open
+B7    minor     the bank-read budget used 218 ps,   budget restated with 240 ps               bank-read paths at SS on the    closed
                 not the derated 240 ps                                                        first placed run
 ====  ========  ==================================  ========================================  ==============================  ======
 
@@ -64,11 +69,11 @@ Second review
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
 ====  ========  ==================================  ========================================  ==============================  ======
-S1    serious   a start sent while the last result  busy lasts until the last word is         bench run backpressure          open
+S1    serious   a start sent while the last result  busy lasts until the last word is         bench run backpressure          closed
                 word is held is dropped, and no     accepted, and a status word with the
                 word can report it                  count of packets dropped meanwhile
                                                     follows the last word
-S2    serious   sample 0 depends on beat timing     the start packet marks sample 0 in beat   bench runs workload and         open
+S2    serious   sample 0 depends on beat timing     the start packet marks sample 0 in beat   bench runs workload and         closed
                 and on the history word alignment,  order through the front end, and the      window_starts
                 not on beat order                   history write position restarts at word
                                                     0

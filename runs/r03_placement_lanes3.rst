@@ -58,3 +58,21 @@ The first early run failed the sdc item, because the limits give the scan
 ports a budget only in shift mode while the functional SDC also sets their
 delays. The sign-off configuration now gives them the same 40% share in the
 functional mode.
+
+Bank reads
+----------
+
+The SRAM read paths at SS with ideal clocks and placement parasitics, from
+a query of the placed database through every SRAM's rd_out pins:
+
+============================  ==================
+from                          worst setup slack
+============================  ==================
+lane banks to word buffers    +378.8 ps
+history stores                +245.3 ps
+reference store               +80.9 ps
+============================  ==================
+
+The SRAM clock-to-output is 239.8 ps (218 ps with the 10% derate of a
+typical-only view). The reference store's path runs on through the radix-4
+recoding of the correlator's operand.
