@@ -190,9 +190,10 @@ def case_workload():
     c.load_refs(ri, rq)
     c.cfg(M.grid_packet(-64), M.window_packet(0), M.accum_packet(2, 128))
     p, u0 = c.start()
-    # root 1 at window offset 37 in both passes, frequency m = 6 (h = 70)
-    c.copy(u0, 37, ri[1], rq[1], m=6, amp=170)
-    c.copy(u0, 128 + 37, ri[1], rq[1], m=6, amp=170, gain1=-0.6 + 0.3j)
+    # root 1 at window offset 37 in both passes, frequency m = -44 (h = 20, lane
+    # 0), so that the second pass adds to stored bins of the first lane
+    c.copy(u0, 37, ri[1], rq[1], m=-44, amp=170)
+    c.copy(u0, 128 + 37, ri[1], rq[1], m=-44, amp=170, gain1=-0.6 + 0.3j)
     end = Case.run_end(u0, 0, 2, 128)
     c.data_to(max(6144, end + 1 + 2500))
     return c
@@ -259,13 +260,17 @@ def case_reference_realign():
     return c
 
 
+FAR_WINDOW = 40960
+
+
 def case_refused_starts():
     # Margins: 256 data beats after each refused start before the next packet;
     # nothing after the accepted start.
     c = Case("refused_starts", SEED_REFUSED_STARTS,
              description="start before any load (refused: load); C = 0, P = 100 "
                          "(refused: all three reasons); load; C = 0 (refused: count); "
-                         "C = 1, P = 127 (refused: period); P = 128 (accepted)")
+                         "C = 1, P = 127 (refused: period); P = 128 (accepted); then "
+                         "w = 40,960 with C = 2 (accepted)")
     ri, rq = random_refs(c.rng)
     c.data(40)
     c.start()                                # reasons: load
@@ -284,7 +289,15 @@ def case_refused_starts():
     c.align_mod4(2)
     p, u0 = c.start()
     c.copy(u0, 64, ri[0], rq[0], m=-3, amp=170)
-    c.data_to(Case.run_end(u0, 0, 1, 128) + 1 + TAIL)
+
+    # A far window (w = 40,960 sets bits 13 and 15 of the offset and of the
+    # next pass base) with two passes; the offsets before it cost no time.
+    c.to_idle(u0)
+    c.cfg(M.window_packet(FAR_WINDOW), M.accum_packet(2, 128))
+    p, u0 = c.start()
+    c.copy(u0, FAR_WINDOW + 90, ri[2], rq[2], m=-54, amp=170)
+    c.copy(u0, FAR_WINDOW + 128 + 90, ri[2], rq[2], m=-54, amp=170, gain1=0.4 - 0.6j)
+    c.data_to(Case.run_end(u0, FAR_WINDOW, 2, 128) + 1 + TAIL)
     return c
 
 
@@ -476,8 +489,9 @@ def check_case(c, words, det):
         assert f[9]["offset"] == 11 and f[9]["root"] == 0
     elif name == "refused_starts":
         assert [x["reasons"] for x in f[:4]] == [1, 7, 2, 4]
-        assert all(x["refused"] for x in f[:4]) and len(words) == 12
+        assert all(x["refused"] for x in f[:4]) and len(words) == 20
         assert f[4]["offset"] == 64 and f[4]["root"] == 0
+        assert f[12]["offset"] == 90 and f[12]["root"] == 2 and abs(f[12]["freq"] + 54) <= 2
     elif name == "reset_after":
         assert f[0]["offset"] == 100 and f[0]["root"] == 2 and abs(f[0]["freq"] + 10) <= 2
     elif name == "random_start":
