@@ -84,8 +84,11 @@ if {$step eq "swap"} {
   set first_stages [dict create]
   foreach flop $flops {
     set name [lindex $flop 0]
-    if {[regexp {sync.*stage1} $name] && [regsub {stage1} $name stage2 second]
-        && [lsearch -exact $names $second] >= 0} {
+    if {![regexp {^(.*sync.*/)stage1} $name -> prefix]} {
+      continue
+    }
+    set second [lsearch -inline -glob $names "${prefix}stage2*"]
+    if {$second ne ""} {
       dict set first_stages $second $flop
     }
   }
