@@ -14,3 +14,4 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log >&2; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+include tools/sim.mk
