@@ -2,7 +2,7 @@ Function checks
 ===============
 
 ``signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage -j 6``
-on commit d3de524 plus the stronger cases of the next commit (LANES = 3)::
+with the RTL of commit d3de524 (LANES = 3) and the cases of commit 21fa77b::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 13 s
