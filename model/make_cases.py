@@ -261,16 +261,20 @@ def case_reference_realign():
 
 
 FAR_WINDOW = 40960
+FAR_COUNT = 6
+FAR_PERIOD = 1536
 
 
 def case_refused_starts():
     # Margins: 256 data beats after each refused start before the next packet;
-    # nothing after the accepted start.
+    # the far window's packets come 3,072 data beats after the first accepted
+    # run's last needed beat; nothing after the last start.
     c = Case("refused_starts", SEED_REFUSED_STARTS,
              description="start before any load (refused: load); C = 0, P = 100 "
                          "(refused: all three reasons); load; C = 0 (refused: count); "
-                         "C = 1, P = 127 (refused: period); P = 128 (accepted); then "
-                         "w = 40,960 with C = 2 (accepted)")
+                         "C = 1, P = 127 (refused: period); P = 128 (accepted, a lane 1 "
+                         "bin enters its list at place 6); then w = 40,960 with C = 6, "
+                         "P = 1,536 (accepted, peak in lane 0)")
     ri, rq = random_refs(c.rng)
     c.data(40)
     c.start()                                # reasons: load
@@ -288,16 +292,23 @@ def case_refused_starts():
     c.cfg(M.accum_packet(1, 128))
     c.align_mod4(2)
     p, u0 = c.start()
-    c.copy(u0, 64, ri[0], rq[0], m=-3, amp=170)
+    # Centred between h = 45 and 46, nearer 46, the bins of the falling side
+    # take every second place of lane 1's list, and h = 49 enters at place 6.
+    c.copy(u0, 64, ri[0], rq[0], m=-18.25, amp=170)
 
     # A far window (w = 40,960 sets bits 13 and 15 of the offset and of the
-    # next pass base) with two passes; the offsets before it cost no time.
+    # pass base). The period is longer than the history, so a pass base that
+    # is wrong by a multiple of 1,024 samples reads other samples. The offsets
+    # before the window and between the passes cost no time.
     c.to_idle(u0)
-    c.cfg(M.window_packet(FAR_WINDOW), M.accum_packet(2, 128))
+    c.cfg(M.window_packet(FAR_WINDOW), M.accum_packet(FAR_COUNT, FAR_PERIOD))
     p, u0 = c.start()
-    c.copy(u0, FAR_WINDOW + 90, ri[2], rq[2], m=-54, amp=170)
-    c.copy(u0, FAR_WINDOW + 128 + 90, ri[2], rq[2], m=-54, amp=170, gain1=0.4 - 0.6j)
-    c.data_to(Case.run_end(u0, FAR_WINDOW, 2, 128) + 1 + TAIL)
+    # Six strong passes give the lane 0 bins many rotated sums whose low bits
+    # decide an energy.
+    for k in range(FAR_COUNT):
+        c.copy(u0, FAR_WINDOW + k * FAR_PERIOD + 90, ri[2], rq[2], m=-51, amp=240,
+               gain1=np.exp(1j * (0.9 * k + 0.3)) * 0.8)
+    c.data_to(Case.run_end(u0, FAR_WINDOW, FAR_COUNT, FAR_PERIOD) + 1 + TAIL)
     return c
 
 
@@ -467,6 +478,24 @@ CASES = [case_workload, case_window_starts, case_reference_realign,
 # Checks of the generated outcome
 # ---------------------------------------------------------------------------
 
+def list_places(bins, lane):
+    """(place, (o, h, r)) for every bin that enters the lane's best-eight list,
+    in the order the lane finishes them."""
+    entries = []
+    places = []
+    for o in range(bins.shape[0]):
+        for h in range(32 * lane, 32 * lane + 32):
+            for r in range(bins.shape[2]):
+                energy = int(bins[o, h, r])
+                place = next((e for e in range(8)
+                              if e >= len(entries) or energy > entries[e]), None)
+                if place is not None:
+                    entries.insert(place, energy)
+                    del entries[8:]
+                    places.append((place, (o, h, r)))
+    return places
+
+
 def check_case(c, words, det):
     """Sanity checks that each case shows what it is about."""
     f = [M.decode_word(w) for w in words]
@@ -491,7 +520,11 @@ def check_case(c, words, det):
         assert [x["reasons"] for x in f[:4]] == [1, 7, 2, 4]
         assert all(x["refused"] for x in f[:4]) and len(words) == 20
         assert f[4]["offset"] == 64 and f[4]["root"] == 0
-        assert f[12]["offset"] == 90 and f[12]["root"] == 2 and abs(f[12]["freq"] + 54) <= 2
+        run = starts[4]
+        top = {(o, h, r) for _, o, h, r in run["best"]}
+        assert any(place == 6 and key in top for place, key in list_places(run["bins"], 1))
+        assert f[12]["offset"] == 90 and f[12]["root"] == 2 and abs(f[12]["freq"] + 51) <= 2
+        assert all(x["freq"] - starts[5]["m0"] < 32 for x in f[12:])
     elif name == "reset_after":
         assert f[0]["offset"] == 100 and f[0]["root"] == 2 and abs(f[0]["freq"] + 10) <= 2
     elif name == "random_start":
