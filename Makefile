@@ -51,3 +51,19 @@ README_PICTURE ?= $(BUILD)/layout/reports/3_place.png
 .PHONY: readme-picture
 readme-picture: $(README_PICTURE)
 	convert $< -resize 640x -colors 32 doc/layout.png
+
+# SIGN-OFF
+# The sign-off command judges the final layout; our own scripts cover the targets it does not measure.
+FINAL_DEF := $(BUILD)/layout/final.def
+
+.PHONY: signoff own-checks
+signoff: final
+	@status=0; \
+	signoff run signoff/acq_engine.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: final four-state scan-shift
+	python3 scripts/check_vt_mix.py $(FINAL_DEF)
+	python3 scripts/check_slices.py $(FINAL_DEF) $(BUILD)/layout/slice_map.txt
+	python3 scripts/check_clock_tree.py $(FINAL_DEF)
