@@ -118,7 +118,11 @@ set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set channel [expr {$lane_pitch - 2 * $bank_width}]
-set band_height [expr {$core_height - 2 * $bank_height}]
+# The stacked banks stand 0.48 um apart (ten M4 tracks). The upper bank's lowest pin is
+# 0.048 um above its edge, and a wire onto it needs 0.072 um from the lower bank's M4
+# obstruction, which abutting banks cannot give.
+set bank_gap 0.48
+set band_height [expr {$core_height - 2 * $bank_height - $bank_gap}]
 puts [format "Core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
 puts [format "Lane pitch %.3f um, lane channel %.3f um, southern band %.3f um" \
@@ -135,7 +139,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # LANE BANKS
 # West banks are mirrored so that their pins face the channel, and the east banks face it in R0.
 # Banks go in name order: the first two up the west side, the last two up the east side.
-set lane_bottom [expr {$margin + $core_height - 2 * $bank_height}]
+set lane_bottom [expr {$margin + $core_height - 2 * $bank_height - $bank_gap}]
 foreach lane $lanes {
   set lane_banks [by_name [dict get $banks $lane]]
   if {[llength $lane_banks] != 4} {
@@ -144,7 +148,7 @@ foreach lane $lanes {
   set west [expr {$margin + $lane * $lane_pitch}]
   set east [expr {$west + $lane_pitch - $bank_width}]
   foreach inst $lane_banks x [list $west $west $east $east] \
-    y [list $lane_bottom [expr {$lane_bottom + $bank_height}] $lane_bottom [expr {$lane_bottom + $bank_height}]] \
+    y [list $lane_bottom [expr {$lane_bottom + $bank_height + $bank_gap}] $lane_bottom [expr {$lane_bottom + $bank_height + $bank_gap}]] \
     orient {MY MY R0 R0} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }
