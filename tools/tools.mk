@@ -15,3 +15,4 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log >&2; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 include tools/sim.mk
+include tools/equiv.mk
