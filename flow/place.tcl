@@ -25,4 +25,5 @@ if {$step eq "global"} {
   check_placement -verbose
   write_db $results/3_5_place.odb
   write_def $results/3_place.def
+  write_verilog -remove_cells {TAPCELL*} $results/3_place.v
 }
