@@ -37,12 +37,37 @@ SLEW_MARGIN = 10
 CAP_MARGIN = 10
 SETUP_MARGIN = 0
 
+# Clock tree. The builder is tried with each skew bound (ps) and root cell in turn, until
+# the latest register is clocked within the aim (ps, placement estimate, late derate).
+# Clock gates are copied for clusters of at most CTS_GATE_FANOUT registers within
+# CTS_GATE_SPAN um (x plus y), each copy driving its cluster through one buffer. SRAM
+# gates tap the tree within CTS_SRAM_REACH um, counting CTS_SRAM_WIRE_DELAY ps/um for the
+# branch.
+CTS_WIRE_LAYER = M5
+CTS_TRIALS = 30:BUFx24_ASAP7_75t_SL 30:BUFx16f_ASAP7_75t_SL 25:BUFx24_ASAP7_75t_SL \
+  25:BUFx16f_ASAP7_75t_SL 20:BUFx24_ASAP7_75t_SL 20:BUFx16f_ASAP7_75t_SL
+CTS_LATEST_AIM = 355
+CTS_GATE_FANOUT = 16
+CTS_GATE_SPAN = 10
+CTS_GATE_BUFFER = BUFx6f_ASAP7_75t_SL
+CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_SRAM_REACH = 40
+CTS_SRAM_WIRE_DELAY = 0.25
+HOLD_MARGIN = 5
+
+# Routing
+ROUTE_LAYER_ADJUSTMENT = 0.25
+
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN LANE_CHANNEL_MIN \
   BAND_CHANNEL_MIN CHANNEL_DENSITY HOLD_CELLS HOLD_BUFFER REPAIR_GROWTH MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE
 PDN_SETTINGS = PDN_M5_PITCH PDN_M6M7_PITCH PDN_MESH_PITCH
 PLACE_SETTINGS = PLACE_DENSITY SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 REPORT_SETTINGS = IR_BUMP_PITCH IR_BUMP_SIZE
-LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPORT_SETTINGS)
+CTS_SETTINGS = CTS_WIRE_LAYER CTS_TRIALS CTS_LATEST_AIM CTS_GATE_FANOUT CTS_GATE_SPAN CTS_GATE_BUFFER \
+  CTS_SRAM_BUFFER CTS_SRAM_REACH CTS_SRAM_WIRE_DELAY HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MACRO_HALO_X
+ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
+LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPORT_SETTINGS) \
+  $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 # ENVIRONMENT OF THE STAGES
 $(LAYOUT)/%: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -84,6 +109,15 @@ $(LAYOUT)/3_5_place.sha: STAMP_WORDS = $(call stamp_words,$(PLACE_SETTINGS))
 $(LAYOUT)/3_report.sha: $(LAYOUT)/3_5_place.sha
 $(LAYOUT)/3_report.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/report.tcl
 $(LAYOUT)/3_report.sha: STAMP_WORDS = $(call stamp_words,$(REPORT_SETTINGS))
+$(LAYOUT)/4_cts.sha: $(LAYOUT)/3_5_place.sha
+$(LAYOUT)/4_cts.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/setup.tcl flow/cts.tcl
+$(LAYOUT)/4_cts.sha: STAMP_WORDS = $(call stamp_words,$(CTS_SETTINGS))
+$(LAYOUT)/5_route.sha: $(LAYOUT)/4_cts.sha
+$(LAYOUT)/5_route.sha: STAMP_FILES = $(LAYOUT)/4_cts.sha flow/route.tcl
+$(LAYOUT)/5_route.sha: STAMP_WORDS = $(call stamp_words,$(ROUTE_SETTINGS))
+$(LAYOUT)/6_final.sha: $(LAYOUT)/5_route.sha
+$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_route.sha flow/final.tcl
+$(LAYOUT)/6_final.sha: STAMP_WORDS =
 
 # STAGES
 # Each stage runs one script in the router and leaves a database, or none if it fails.
@@ -143,6 +177,89 @@ $(LAYOUT)/3_checks.log: $(LAYOUT)/3_place.def $(LAYOUT)/slice_map.txt $(LAYOUT)/
 	@mv $@.new $@
 	@cat $@
 
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/4_cts.sha $(LAYOUT)/3_5_place.odb
+	$(call run_stage,flow/cts.tcl)
+$(LAYOUT)/5_route.odb: $(LAYOUT)/5_route.sha $(LAYOUT)/4_cts.odb
+	$(call run_stage,flow/route.tcl)
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_route.odb
+	$(call run_stage,flow/final.tcl)
+
+# The DEF files, the netlists and the reports come with their stage's database.
+$(LAYOUT)/4_cts.def: $(LAYOUT)/4_cts.odb
+$(LAYOUT)/5_route.def $(LAYOUT)/reports/5_route_drc.rpt: $(LAYOUT)/5_route.odb
+$(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/reports/6_timing.rpt: $(LAYOUT)/6_final.odb
+
+# CLOCK TREE CHECKS
+# The tree is measured on the DEF at both corners in both modes, with placement estimates
+# after the tree and with the router's own extraction after routing. OpenROAD's extraction
+# of the routed DEF gives no wire capacitance to the nets with a non-default rule, which
+# are the upper levels of the tree, so the routed tree is timed from the SPEF instead.
+# A report stays in the logs folder, and is copied to reports/ only when every limit holds.
+CLOCK_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
+$(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py scripts/clock_arrivals.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --clock-layer $(CTS_WIRE_LAYER) \
+		--out $(LAYOUT_LOGS)/4_clock > $(LAYOUT_LOGS)/4_clock.rpt 2>&1; status=$$?; \
+		cat $(LAYOUT_LOGS)/4_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/4_clock.rpt $@
+$(LAYOUT)/final.spef: $(LAYOUT)/6_final.odb
+$(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef scripts/check_clock_tree.py \
+		scripts/clock_arrivals.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --parasitics $(LAYOUT)/final.spef \
+		--out $(LAYOUT_LOGS)/6_clock > $(LAYOUT_LOGS)/6_clock.rpt 2>&1; status=$$?; \
+		cat $(LAYOUT_LOGS)/6_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/6_clock.rpt $@
+
+# Slice registers after the tree and after routing.
+$(LAYOUT)/4_checks.log: $(LAYOUT)/4_cts.def $(LAYOUT)/slice_map.txt scripts/check_slices.py
+	@$(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt > $@.new 2>&1 \
+		|| { cat $@.new >&2; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# ROUTE CHECKS
+# The router's own count of violations must be zero, and the slices must stay put.
+$(LAYOUT)/5_checks.log: $(LAYOUT)/5_route.def $(LAYOUT)/reports/5_route_drc.rpt $(LAYOUT)/slice_map.txt \
+		scripts/check_slices.py
+	@{ $(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt \
+		&& count=$$(grep -c '^violation type' $(LAYOUT)/reports/5_route_drc.rpt); \
+		echo "router violations: $$count"; test "$$count" -eq 0; \
+	} > $@.new 2>&1 || { cat $@.new >&2; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# GDS AND PICTURE
+# The merge runs in KLayout from the final DEF, and the picture in OpenROAD, since the
+# router's database is its own.
+KLAYOUT ?= klayout
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py
+	@mkdir -p $(LAYOUT_LOGS)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@.new \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(LAYOUT_LOGS)/6_gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_LOGS)/6_gds.log >&2; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $(LAYOUT_LOGS)/6_gds.log
+$(LAYOUT)/reports/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE=$@ PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_LOGS)/6_picture.log >&2; exit 1; }
+
+# HAND-OFF VIEWS
+# The timing views are written one corner a session, from the functional constraints
+# without their set_driving_cell lines. The abstract comes with the slow view.
+VIEW_SDC = $(LAYOUT)/views/func_views.sdc
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+$(LAYOUT)/views/acq_engine_ss.lib: export VIEW_CORNER = SS
+$(LAYOUT)/views/acq_engine_ff.lib: export VIEW_CORNER = FF
+$(LAYOUT)/views/%.lib: export VIEW_SDC := $(abspath $(VIEW_SDC))
+$(LAYOUT)/views/%.lib: $(LAYOUT)/6_final.odb $(VIEW_SDC) flow/views.tcl
+	$(call run_stage,flow/views.tcl)
+$(LAYOUT)/views/acq_engine.lef: $(LAYOUT)/views/acq_engine_ss.lib
+
 # TARGETS
 # The placement brings its report, picture and checks with it.
 STAGES += floorplan place
@@ -154,6 +271,25 @@ place: $(LAYOUT)/3_5_place.odb place_report place_picture place_checks
 place_report: $(LAYOUT)/reports/3_timing.rpt
 place_picture: $(LAYOUT)/reports/3_place.png
 place_checks: $(LAYOUT)/3_checks.log
+
+# Each later stage brings its checks. A failed check stops the target, not the next stage,
+# which depends on the database alone.
+STAGES += cts route final
+.PHONY: cts cts_checks cts_clock route route_checks final final_gds final_picture final_clock
+cts: $(LAYOUT)/4_cts.odb cts_checks cts_clock
+cts_checks: $(LAYOUT)/4_checks.log
+cts_clock: $(LAYOUT)/reports/4_clock.rpt
+route: $(LAYOUT)/5_route.odb route_checks
+route_checks: $(LAYOUT)/5_checks.log
+final: $(LAYOUT)/6_final.odb final_gds final_picture final_clock
+final_gds: $(LAYOUT)/final.gds
+final_picture: $(LAYOUT)/reports/final.png
+final_clock: $(LAYOUT)/reports/6_clock.rpt
+
+# Views for a parent design: abstract, timing at both corners, parasitics and constraints.
+.PHONY: views
+views: $(LAYOUT)/views/acq_engine.lef $(LAYOUT)/views/acq_engine_ss.lib $(LAYOUT)/views/acq_engine_ff.lib \
+	$(LAYOUT)/6_final.odb
 
 clean::
 	rm -rf $(LAYOUT)

@@ -1,0 +1,74 @@
+set stage_input 5_route.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# HAND-OFF FILES
+# The DEF goes out before extraction, which drops the router's patches. The netlist
+# leaves out fillers and taps, which have no logic.
+write_db $results/6_final.odb
+write_def $results/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+write_sdc $results/final.sdc
+
+# PARASITICS
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final.spef
+}
+
+# TIMING AT BOTH CORNERS
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/6_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/6_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
+
+set summary [open $reports/6_timing.rpt w]
+foreach corner {slow fast} {
+  set setup [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
+  set hold [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+  puts $summary [format "%-5s setup worst slack %8.1f ps, hold worst slack %8.1f ps" $corner \
+    [get_property $setup slack] [get_property $hold slack]]
+}
+puts $summary [format "setup wns %s tns %s, hold wns %s tns %s (all corners)" \
+  [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+  [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1]]
+
+foreach side {max min} corner {slow fast} word {setup hold} {
+  puts $summary "\nTen worst $word paths at the $corner corner"
+  puts $summary [format "%8s  %-60s %s" slack start end]
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 10 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    puts $summary [format "%8.1f  %-60s %s" [get_property $path slack] \
+      [string map {\\ ""} [get_full_name [get_property $path startpoint]]] \
+      [string map {\\ ""} [get_full_name [get_property $path endpoint]]]]
+  }
+}
+close $summary
+
+# CELLS
+set block [ord::get_db_block]
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} {
+    dict incr counts filler
+  } elseif {[string match TAPCELL* $master]} {
+    dict incr counts tap
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict incr counts macro
+  } else {
+    dict incr counts cell
+  }
+}
+set usage [open $reports/6_cells.rpt w]
+dict for {kind count} $counts {
+  puts $usage [format "%-7s %8d" $kind $count]
+}
+close $usage
+
+report_design_area
+puts [exec cat $reports/6_timing.rpt]
+puts [exec cat $reports/6_cells.rpt]

@@ -1,0 +1,125 @@
+set platform $::env(PLATFORM_DIR)
+set nldm $platform/lib/NLDM
+set process $::env(CLOCK_CORNER)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x256 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# One corner a session, so that every arrival is that corner's own.
+foreach vt {LVT RVT SLVT} {
+  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach macro {fakeram7_256x256 fakeram7_64x256} {
+  read_liberty $nldm/$macro.lib
+}
+read_def $::env(CLOCK_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, as in scan
+# shift, and would leave the gated registers unclocked. Such enables are held at 0 here
+# instead, which leaves the gates' CLK to GCLK arcs, and so every arrival, as they are.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [get_pins "[get_full_name [get_cells [$inst getName]]]/SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend held $enable
+    }
+  }
+}
+if {[llength $held] > 0} {
+  set_case_analysis 0 $held
+}
+
+source $platform/setRC.tcl
+if {$::env(CLOCK_PARASITICS) eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {[file exists $::env(CLOCK_PARASITICS)]} {
+  read_spef $::env(CLOCK_PARASITICS)
+} else {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+}
+
+# CLOCK PINS BY KIND
+# Arrivals are those of the rising edge, midway between the early and the late one, in ps.
+set block [ord::get_db_block]
+set output [open $::env(CLOCK_OUTPUT) w]
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e6 || abs($late) > 1e6} {
+    return none
+  }
+  return [format %.3f [expr {($early + $late) / 2}]]
+}
+proc emit {kind pin} {
+  global output
+  puts $output "$kind [get_full_name $pin] [arrival $pin]"
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend srams [$inst getName]
+    emit sram [get_pins "[get_full_name [get_cells [$inst getName]]]/clk"]
+  } elseif {[string match ICG* [$master getName]]} {
+    emit gate [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"]
+  }
+}
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match */clk $name]} {
+    continue
+  }
+  emit register $pin
+  dict set clock_pins [string range $name 0 [expr {[string last / $name] - 1}]] $name
+}
+
+# PORT REGISTERS
+# Registers that take data from an input port or give it to an output port. Ports among
+# the end and start points have no instance in their names.
+proc owner {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[dict exists $clock_pins [owner $pin]]} {
+    puts $output "port_register [dict get $clock_pins [owner $pin]]"
+  }
+}
+
+# SRAM DRIVERS
+# The registers whose outputs reach each SRAM's inputs.
+foreach name $srams {
+  set inst [$block findInst $name]
+  set sram [get_full_name [get_cells $name]]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs "$sram/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+    if {[dict exists $clock_pins [owner $pin]]} {
+      puts $output "sram_driver $sram [dict get $clock_pins [owner $pin]]"
+    }
+  }
+}
+close $output
