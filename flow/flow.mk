@@ -281,7 +281,7 @@ cts_checks: $(LAYOUT)/4_checks.log
 cts_clock: $(LAYOUT)/reports/4_clock.rpt
 route: $(LAYOUT)/5_route.odb route_checks
 route_checks: $(LAYOUT)/5_checks.log
-final: $(LAYOUT)/6_final.odb final_gds final_picture final_clock
+final: $(LAYOUT)/6_final.odb route_checks final_gds final_picture final_clock
 final_gds: $(LAYOUT)/final.gds
 final_picture: $(LAYOUT)/reports/final.png
 final_clock: $(LAYOUT)/reports/6_clock.rpt
