@@ -11,7 +11,15 @@ checks of commit d3de524 (all twelve runs pass), and B6 and B7 by the
 placement of run r03: the floorplan check passed 48 of 48 items, and the
 bank reads met setup at SS with 378.8 ps to spare (history stores 245.3 ps,
 reference store 80.9 ps), from an SRAM clock-to-output of 239.8 ps with the
-10% derate.
+10% derate. The first routed layout (run r04) closes B1 (hold at FF
++2.7 ps with 5,309 hold buffers), B2 (no global-route overflow), B3
+(insertion 302.9 ps and skew 58.4 ps at SS over every clock pin), B5 (the
+sign-off clocks check, port registers within 11.8 ps of the mean) and S3
+(skew measured over every clock pin, SRAMs included). The SRAMs do not lead
+their drivers as the fix of S3 intended, since the gate in front of each
+SRAM takes about 55 ps; hold buffers cover their inputs, and the
+specification's Clocking section records the shortfall. B4 waits for the
+sign-off's power and drop figures.
 
 First review
 ------------
@@ -31,7 +39,7 @@ L2    serious   a refused start gave no output      every start gives output, an
                                                     reasons
 L3    serious   in_ready high for two edges after   in_ready and out_valid ANDed with the     bench run reset_mid_traffic     closed
                 the logic entered reset             synchronizer's output
-L4    serious   synchronous reset never reached     synchronized reset ORed into every clock  bench runs random_start, four-  open
+L4    serious   synchronous reset never reached     synchronized reset ORed into every clock  bench runs random_start, four-  closed
                 flops behind a closed clock gate    gate's enable                             state simulation
 L5    serious   front-end delay lines hold random   delay lines shift in zeros while in       bench runs random_start (seeds  closed
                 values after reset                  reset, so every start state gives the     1 to 3)
@@ -45,17 +53,17 @@ L7    minor     the marker 12'h800 is the legal     sources clip to plus or minu
                 sample -2048                        such a beat is a configuration packet
 L8    minor     a twiddle scale of 32 puts 1 and j  scale 31, ties rounded away from zero     model test of all 192 phases,   closed
                 out of 6-bit range                                                            bench run marker_and_grid
-B1    serious   5,048 SRAM inputs need 55 ps of     SRAM clocks tapped early, and one delay   hold at FF on the first routed  open
+B1    serious   5,048 SRAM inputs need 55 ps of     SRAM clocks tapped early, and one delay   hold at FF on the first routed  closed
                 hold at FF, and a scan flop gives   cell per input budgeted                   layout, with the hold-cell
                 about 46 ps                                                                   count
-B2    serious   an 18.5 um lane channel would hold  64x256 stores moved to the southern       placement density and global-   open
+B2    serious   an 18.5 um lane channel would hold  64x256 stores moved to the southern       placement density and global-   closed
                 the lane at 57 to 74%               band, lane columns of 100 um with 33.5    route overflow of the lane
                                                     um channels                               channels
-B3    serious   LVT clock buffers need about 375    SLVT tree buffers, and no two clock       insertion and skew on the       open
+B3    serious   LVT clock buffers need about 375    SLVT tree buffers, and no two clock       insertion and skew on the       closed
                 ps over the 620 um tree             gates in series                           first tree
 B4    serious   macro Liberty power (about 78 mW)   a clock gate on every SRAM's access       power and static drop on the    open
                 was left out of the estimate        enable, and a grid sized for 160 mW       first routed layout
-B5    minor     port registers must lie within      port registers balanced within 30 ps of   sign-off clocks check           open
+B5    minor     port registers must lie within      port registers balanced within 30 ps of   sign-off clocks check           closed
                 about 34 ps of the mean arrival     the mean arrival
 B6    minor     2 x 84 + 83 um exceeds the 250 um   halos and band height derived from the    floorplan check script          closed
                 core before halos                   channels
@@ -77,7 +85,7 @@ S2    serious   sample 0 depends on beat timing     the start packet marks sampl
                 and on the history word alignment,  order through the front end, and the      window_starts
                 not on beat order                   history write position restarts at word
                                                     0
-S3    serious   the 60 ps skew check left out the   skew measured over every clock pin,       own clock-tree script on the    open
+S3    serious   the 60 ps skew check left out the   skew measured over every clock pin,       own clock-tree script on the    closed
                 SRAM clock pins, which are tapped   SRAMs at the early end of one 60 ps       first tree
                 40 ps early                         window
 ====  ========  ==================================  ========================================  ==============================  ======

@@ -516,31 +516,59 @@ of 0.7 V), or about 12 mV when scaled to the grid's 160 mW budget. M6 and M7
 carry most of the drop: at a pitch of 10.8 um they gave 10.8 and 16.3 mV at
 LANES = 4.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit d3de524, after the first routed layout
+called for no change to it (setup met at SS by 20.6 ps with extracted
+parasitics, hold met at FF). From here on an RTL change needs a reason from
+a report, a review or a failing test, and the outline stays as derived
+above.
+
+==========================================  =================================
+figure                                      value
+==========================================  =================================
+synthesized cells (LANES = 3)               74,404, of them 18,826 registers
+synthesized cell area                       10,708 um2
+macro area (12 banks, 3 stores)             38,184.3 um2
+core                                        368.064 x 231.120 um (1.59:1)
+die                                         372.384 x 235.440 um
+utilization after placement                 60.9%
+==========================================  =================================
+
 Clocking
 --------
 
 ``clk`` enters on the south edge at the southwest corner, where the clock
-generator sits. A trunk on M6 and M7 runs east along the southern band, with a
-tap and a spine up each lane channel, all in SLVT buffers. The far bank is
-about 620 um of tree away, and an ideal LVT tree would already need about
-375 ps against the 380 ps insertion limit, which is why the tree is SLVT.
+generator sits. The farthest bank is about 600 um of tree away at LANES = 4
+(about 450 um at LANES = 3), and an LVT tree of that reach would already need
+about 375 ps against the 380 ps insertion limit, so the tree is built of SLVT
+buffers, with its wires on M4 to M7.
 
 * Insertion delay is at most 380 ps at every corner and mode.
-* Skew is at most 60 ps over every clock pin, the 19 SRAM clock pins
-  included. The SRAMs are tapped at the early end of that window and the
-  registers that drive them at its late end (about 40 ps apart), which gives
-  the SRAM inputs part of their 55 ps hold requirement (50 ps plus the 10%
-  derate of a typical-only view) and the bank reads extra setup time. Delay
-  cells cover the rest of the hold.
+* Skew is at most 60 ps over every clock pin: registers, clock gates and the
+  SRAM clock pins.
 * Registers on port paths lie within 30 ps of the mean register arrival,
   which the port budgets count from.
 * SRAM clock pins join the register tree, not a separate macro tree.
+* No two clock gates stand in series.
 
-The trunk runs east from the clk pin on M6 and M7 through the free rows of
-the band above the stores (near y = 57 um). Each lane gets a tap on the trunk
-and a spine up the middle of its channel (x = 63.5, 186.2 and 308.9 um at
-LANES = 3).
+The tree builder works under a skew bound, tried at 30, 25 and 20 ps, and
+the first tree whose latest register meets the aim is kept. Each of the 16
+register clock gates of the RTL is cloned once for every cluster of at most
+16 registers within 10 um, and each clone drives its cluster through one
+buffer. Left whole, a gate sat about 150 ps ahead of its registers, a whole
+subtree. The SRAM gates leave the clock net before the builder runs, and are
+then placed beside their SRAMs and hung on a nearby pin of the register tree.
 
-The tree is measured by our own script over every clock pin (registers, clock
-gates and SRAMs), at each corner and mode, since the skew limit of the
-specification covers all of them.
+The plan asked for the SRAM clocks to lead the registers that drive them by
+about 40 ps, to give the SRAM inputs part of their 55 ps hold requirement
+(50 ps plus the 10% derate of a typical-only view). That lead is not met.
+The gate and buffer in front of an SRAM's 25 fF clock pin take about 55 ps
+at SS, and the gate's own clock pin counts in the same 60 ps window, so a
+real lead would break the window. The SRAMs arrive 4 to 16 ps after their
+drivers at SS, and hold buffers cover the SRAM inputs instead (5,309 in all,
+against 5,000 planned).
+
+The tree is measured by our own script over every clock pin at each corner
+and mode, since the skew limit of the specification covers all of them.

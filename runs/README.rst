@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something, and each run has a
 short record beside this file. Slack is in ps at the slow corner (SS) in the
 functional mode, and hold at the fast corner (FF). Placed runs have ideal
-clocks. A dash means the stage did not give the figure.
+clocks, and routed runs give the sign-off's own figures. A dash means the
+stage did not give the figure. The cell area counts taps.
 
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
 run                       commit   stage reached  WNS      TNS      hold (FF)  overflow  DRC    cells    cell area (um2)
@@ -12,4 +13,5 @@ run                       commit   stage reached  WNS      TNS      hold (FF)  o
 r01_synthesis_lanes4      f60a7c0  synthesis      -188.7   -45647   -          -         -      90,868   -
 r02_placement_lanes4      55c97fc  placement      +17.4    0        -          -         -      99,579   16,185
 r03_placement_lanes3      f60a7c0  placement      +13.3    0        -10.0      -         -      83,757   13,403
+r04_routed_lanes3         6f85943  GDS            +27.6    0        +2.7       0         0      91,830   14,729
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
