@@ -45,3 +45,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# POWER FEED
+# The rails are fed where the chip's bumps meet the block's M9 straps: every
+# fifth strap of each rail (54 um apart, the two rails 27 um apart) at five
+# heights 50 um apart, which stands for a 50 um bump pitch.
+[power]
+sources.VDD = [["M9", 21.6, 25.0], ["M9", 21.6, 75.0], ["M9", 21.6, 125.0], ["M9", 21.6, 175.0], ["M9", 21.6, 225.0], ["M9", 75.6, 25.0], ["M9", 75.6, 75.0], ["M9", 75.6, 125.0], ["M9", 75.6, 175.0], ["M9", 75.6, 225.0], ["M9", 129.6, 25.0], ["M9", 129.6, 75.0], ["M9", 129.6, 125.0], ["M9", 129.6, 175.0], ["M9", 129.6, 225.0], ["M9", 183.6, 25.0], ["M9", 183.6, 75.0], ["M9", 183.6, 125.0], ["M9", 183.6, 175.0], ["M9", 183.6, 225.0], ["M9", 237.6, 25.0], ["M9", 237.6, 75.0], ["M9", 237.6, 125.0], ["M9", 237.6, 175.0], ["M9", 237.6, 225.0], ["M9", 291.6, 25.0], ["M9", 291.6, 75.0], ["M9", 291.6, 125.0], ["M9", 291.6, 175.0], ["M9", 291.6, 225.0], ["M9", 345.6, 25.0], ["M9", 345.6, 75.0], ["M9", 345.6, 125.0], ["M9", 345.6, 175.0], ["M9", 345.6, 225.0]]
+sources.VSS = [["M9", 48.6, 25.0], ["M9", 48.6, 75.0], ["M9", 48.6, 125.0], ["M9", 48.6, 175.0], ["M9", 48.6, 225.0], ["M9", 102.6, 25.0], ["M9", 102.6, 75.0], ["M9", 102.6, 125.0], ["M9", 102.6, 175.0], ["M9", 102.6, 225.0], ["M9", 156.6, 25.0], ["M9", 156.6, 75.0], ["M9", 156.6, 125.0], ["M9", 156.6, 175.0], ["M9", 156.6, 225.0], ["M9", 210.6, 25.0], ["M9", 210.6, 75.0], ["M9", 210.6, 125.0], ["M9", 210.6, 175.0], ["M9", 210.6, 225.0], ["M9", 264.6, 25.0], ["M9", 264.6, 75.0], ["M9", 264.6, 125.0], ["M9", 264.6, 175.0], ["M9", 264.6, 225.0], ["M9", 318.6, 25.0], ["M9", 318.6, 75.0], ["M9", 318.6, 125.0], ["M9", 318.6, 175.0], ["M9", 318.6, 225.0]]
