@@ -46,7 +46,7 @@ clean::
 
 # README PICTURE
 # doc/layout.png is committed; this rule makes it again from the newest layout picture.
-README_PICTURE ?= $(BUILD)/layout/reports/3_place.png
+README_PICTURE ?= $(BUILD)/layout/reports/final.png
 
 .PHONY: readme-picture
 readme-picture: $(README_PICTURE)

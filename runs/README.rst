@@ -14,4 +14,5 @@ r01_synthesis_lanes4      f60a7c0  synthesis      -188.7   -45647   -          -
 r02_placement_lanes4      55c97fc  placement      +17.4    0        -          -         -      99,579   16,185
 r03_placement_lanes3      f60a7c0  placement      +13.3    0        -10.0      -         -      83,757   13,403
 r04_routed_lanes3         6f85943  GDS            +27.6    0        +2.7       0         0      91,830   14,729
+r05_signoff_first         6f85943  sign-off       +27.6    0        +2.7       0         0      91,830   14,486
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
