@@ -46,7 +46,7 @@ $(SCAN_DIR)/acq_engine.v: FORCE
 	case "$$newest" in \
 	"") echo "$@: no netlist or database after the scan stitch in $(SCAN_LAYOUT)" >&2; exit 1 ;; \
 	*.v) cp $(SCAN_LAYOUT)/$$newest $@ ;; \
-	*) printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(SCAN_LAYOUT))/$$newest $(abspath $@) \
+	*) printf 'read_db %s\nwrite_verilog -remove_cells {FILLER* TAPCELL*} %s\n' $(abspath $(SCAN_LAYOUT))/$$newest $(abspath $@) \
 			> $(SCAN_DIR)/write_netlist.tcl; \
 		$(PNR) -exit $(SCAN_DIR)/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
 			|| { tail -n 20 $(SCAN_DIR)/write_netlist.log >&2; exit 1; } ;; \
