@@ -18,8 +18,9 @@ sign-off clocks check, port registers within 11.8 ps of the mean) and S3
 (skew measured over every clock pin, SRAMs included). The SRAMs do not lead
 their drivers as the fix of S3 intended, since the gate in front of each
 SRAM takes about 55 ps; hold buffers cover their inputs, and the
-specification's Clocking section records the shortfall. B4 waits for the
-sign-off's power and drop figures.
+specification's Clocking section records the shortfall. B4 is closed by the
+sign-off's power (102.2 mW) and its drop with the rails fed at points that
+stand for a 50 um bump grid (2.37% on VDD, 1.76% on VSS).
 
 First review
 ------------
@@ -61,7 +62,7 @@ B2    serious   an 18.5 um lane channel would hold  64x256 stores moved to the s
                                                     um channels                               channels
 B3    serious   LVT clock buffers need about 375    SLVT tree buffers, and no two clock       insertion and skew on the       closed
                 ps over the 620 um tree             gates in series                           first tree
-B4    serious   macro Liberty power (about 78 mW)   a clock gate on every SRAM's access       power and static drop on the    open
+B4    serious   macro Liberty power (about 78 mW)   a clock gate on every SRAM's access       power and static drop on the    closed
                 was left out of the estimate        enable, and a grid sized for 160 mW       first routed layout
 B5    minor     port registers must lie within      port registers balanced within 30 ps of   sign-off clocks check           closed
                 about 34 ps of the mean arrival     the mean arrival

@@ -39,10 +39,21 @@ SRAMs by their Liberty and the specification's 1.5 and 1.0 mW. The DRC deck
 ran on 183 of the die's 912 windows. LVS traced metal and vias to the
 cells' pins, with no device extraction, since the kit has no LVS deck.
 
-The drop above was fed over all 102 M9 pin shapes of each rail, which the
-sign-off's own notes call optimistic. The configuration now feeds each rail
-at points that stand for a 50 um bump grid; the drop at those points is not
-yet judged by a whole run.
+The drop above was fed over all 102 M9 pin shapes of each rail. The
+configuration now feeds each rail at points that stand for a 50 um bump grid
+(35 on VDD, 30 on VSS), and a run of the power and drop checks alone on the
+same layout (``--only power,ir``) gave::
+
+    PASS  power        3 of 3 items passed, 545 s
+    PASS  ir           2 of 2 items passed, 923 s
+            note: static, with ideal supplies: VDD at the 35 points of power.sources;
+                  VSS at the 30 points of power.sources
+    drop/VDD 2.3669 % (at most 3), 16.6 mV at clkbuf_leaf_143_clk (159.84, 10.53)
+    drop/VSS 1.7631 % (at most 3), 12.3 mV at clkbuf_6_3__f_clk (190.35, 39.42)
+
+The worst drop lies in the southern band, between feed rows, where the
+clock trunk's buffers sit. The grid was sized for 160 mW, and at 102 mW it
+leaves 0.63 points of the 3% limit.
 
 Our own checks on the same layout: SLVT 18.2% of 91,830 cells; 8,964 of
 8,964 slice registers within two rows of their sites; the clock tree 12 of 12
