@@ -161,7 +161,7 @@ $(LAYOUT)/scan_chains.txt: $(LAYOUT)/3_4_scan_stitch.odb
 
 # PICTURE
 # The router's database is its own, so the picture is drawn from the DEF.
-$(LAYOUT)/reports/3_place.png: $(LAYOUT)/3_place.def flow/picture.tcl
+$(LAYOUT)/reports/3_place.png: $(LAYOUT)/3_place.def flow/picture.tcl flow/kit.tcl
 	@mkdir -p $(@D)
 	PICTURE=$@ PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/3_picture.log 2>&1 \
@@ -196,7 +196,8 @@ $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/reports/6_timing.rpt: $(LAYOUT)/
 # are the upper levels of the tree, so the routed tree is timed from the SPEF instead.
 # A report stays in the logs folder, and is copied to reports/ only when every limit holds.
 CLOCK_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
-$(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py scripts/clock_arrivals.tcl
+$(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py scripts/clock_arrivals.tcl \
+		flow/kit.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --clock-layer $(CTS_WIRE_LAYER) \
@@ -204,7 +205,7 @@ $(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py s
 		cat $(LAYOUT_LOGS)/4_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/4_clock.rpt $@
 $(LAYOUT)/final.spef: $(LAYOUT)/6_final.odb
 $(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef scripts/check_clock_tree.py \
-		scripts/clock_arrivals.tcl
+		scripts/clock_arrivals.tcl flow/kit.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --parasitics $(LAYOUT)/final.spef \
@@ -240,7 +241,7 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py
 		|| { tail -n 20 $(LAYOUT_LOGS)/6_gds.log >&2; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $(LAYOUT_LOGS)/6_gds.log
-$(LAYOUT)/reports/final.png: $(LAYOUT)/final.def flow/picture.tcl
+$(LAYOUT)/reports/final.png: $(LAYOUT)/final.def flow/picture.tcl flow/kit.tcl
 	@mkdir -p $(@D)
 	PICTURE=$@ PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1 \
@@ -256,7 +257,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 $(LAYOUT)/views/acq_engine_ss.lib: export VIEW_CORNER = SS
 $(LAYOUT)/views/acq_engine_ff.lib: export VIEW_CORNER = FF
 $(LAYOUT)/views/%.lib: export VIEW_SDC := $(abspath $(VIEW_SDC))
-$(LAYOUT)/views/%.lib: $(LAYOUT)/6_final.odb $(VIEW_SDC) flow/views.tcl
+$(LAYOUT)/views/%.lib: $(LAYOUT)/6_final.odb $(VIEW_SDC) flow/views.tcl flow/kit.tcl
 	$(call run_stage,flow/views.tcl)
 $(LAYOUT)/views/acq_engine.lef: $(LAYOUT)/views/acq_engine_ss.lib
 

@@ -1,13 +1,8 @@
+source [file join [file dirname [info script]] kit.tcl]
 set platform $::env(PLATFORM_DIR)
 set picture $::env(PICTURE)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x256 fakeram7_64x256} {
-  read_lef $platform/lef/$macro.lef
-}
+read_kit_lefs $platform
 read_def $::env(PICTURE_DEF)
 
 # PLACEMENT

@@ -1,4 +1,5 @@
 set_thread_count 8
+source [file join [file dirname [info script]] kit.tcl]
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
@@ -7,17 +8,7 @@ set process $::env(VIEW_CORNER)
 # ONE CORNER
 # Each corner's view is written in a session of its own, since with both corners loaded
 # the fast view takes the slow clock-to-output.
-set nldm $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach macro {fakeram7_256x256 fakeram7_64x256} {
-  read_liberty $nldm/$macro.lib
-}
+read_kit_liberty $platform $process
 read_db $results/6_final.odb
 
 # The constraints come without set_driving_cell, which would count the clock port's

@@ -1,26 +1,11 @@
+source [file join [file dirname [info script]] ../flow/kit.tcl]
 set platform $::env(PLATFORM_DIR)
-set nldm $platform/lib/NLDM
 set process $::env(CLOCK_CORNER)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x256 fakeram7_64x256} {
-  read_lef $platform/lef/$macro.lef
-}
+read_kit_lefs $platform
 
 # One corner a session, so that every arrival is that corner's own.
-foreach vt {LVT RVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach macro {fakeram7_256x256 fakeram7_64x256} {
-  read_liberty $nldm/$macro.lib
-}
+read_kit_liberty $platform $process
 read_def $::env(CLOCK_DEF)
 
 set ::clock_tree_built 1
