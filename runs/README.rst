@@ -5,7 +5,9 @@ Each row is one run of the flow that decided something, and each run has a
 short record beside this file. Slack is in ps at the slow corner (SS) in the
 functional mode, and hold at the fast corner (FF). Placed runs have ideal
 clocks, and routed runs give the sign-off's own figures. A dash means the
-stage did not give the figure. The cell area counts taps.
+stage did not give the figure. The cell area counts taps. A run that was
+not signed off gives the router's own figures, and its record says which
+commit holds its scripts.
 
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
 run                       commit   stage reached  WNS      TNS      hold (FF)  overflow  DRC    cells    cell area (um2)
@@ -15,4 +17,5 @@ r02_placement_lanes4      55c97fc  placement      +17.4    0        -          -
 r03_placement_lanes3      f60a7c0  placement      +13.3    0        -10.0      -         -      83,757   13,403
 r04_routed_lanes3         6f85943  GDS            +27.6    0        +2.7       0         0      91,830   14,729
 r05_signoff_first         6f85943  sign-off       +27.6    0        +2.7       0         0      91,830   14,486
+r06_clock_trunk_trial     (below)  GDS            +17.7    0        +4.6       -         0      -        -
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============

@@ -46,7 +46,9 @@ def read(path):
 
 
 def figures(pins, port_registers, drivers):
-    every = {pin: time for kind in pins.values() for pin, time in kind.items()}
+    # The skew window holds the sinks, registers and SRAMs; clock gates belong to the tree
+    # and are reported by their range alone.
+    every = {pin: time for kind in ("register", "sram") for pin, time in pins[kind].items()}
     registers = pins["register"]
     mean = statistics.mean(registers.values())
     spread = max(((abs(registers[pin] - mean), pin) for pin in port_registers if pin in registers), default=(0.0, ""))
@@ -65,8 +67,9 @@ def figures(pins, port_registers, drivers):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Measures the clock tree of a placed or routed DEF at each corner and mode, over every clock "
-        "pin: registers, clock gates and SRAMs. An arrival is that of the rising edge, midway between its early and "
+        description="Measures the clock tree of a placed or routed DEF at each corner and mode. Insertion and skew "
+        "count every clock sink, registers and SRAM clock pins; clock gates are reported by their range. An "
+        "arrival is that of the rising edge, midway between its early and "
         "late value, as the port budgets count it. Exits with 1 where a limit is exceeded or a timing run fails.")
     parser.add_argument("def_file", type=pathlib.Path)
     parser.add_argument("--mode", action="append", metavar="NAME=SDC",
@@ -76,7 +79,7 @@ def main():
                         help="estimate (from the placement), extract (a routed DEF), or a SPEF file of the DEF")
     parser.add_argument("--clock-layer", default="M5", help="layer whose values the estimate gives clock wires")
     parser.add_argument("--max-insertion", type=float, default=380.0, help="ps")
-    parser.add_argument("--max-skew", type=float, default=60.0, help="ps, over every clock pin")
+    parser.add_argument("--max-skew", type=float, default=60.0, help="ps, over every register and SRAM clock pin")
     parser.add_argument("--max-port-spread", type=float, default=30.0, help="ps from the mean register arrival")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder for the arrivals and logs")
     parser.add_argument("--threads", type=int, default=4, help="threads of each timing run")
@@ -132,7 +135,8 @@ def main():
         print(f"{mode:6} {corner:6} {result['insertion']:9.1f} {result['skew']:6.1f} {result['mean']:6.1f} "
               f"{ranges['register']:>15} {ranges['gate']:>15} {ranges['sram']:>15} {lead:>17} "
               f"{result['port_spread']:5.1f}")
-    print(f"\n{sum(len(kind) for kind in rows[0][3].values()) if rows else 0} clock pins; "
+    print(f"\n{sum(len(kind) for kind in rows[0][3].values()) if rows else 0} clock pins, of which "
+          f"{len(rows[0][3]['gate']) if rows else 0} clock gates outside the skew window; "
           "SRAM lead is the mean arrival of the registers that drive an SRAM less the SRAM's (min, mean, max)")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
