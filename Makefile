@@ -54,12 +54,15 @@ readme-picture: $(README_PICTURE)
 
 # SIGN-OFF
 # The sign-off command judges the final layout; our own scripts cover the targets it does not measure.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that its record check holds a run to.
 FINAL_DEF := $(BUILD)/layout/final.def
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 signoff: final
 	@status=0; \
-	signoff run signoff/acq_engine.toml || status=1; \
+	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -134,146 +134,6 @@ foreach pair $pairs {
 puts "Gates moved back beside their buffers: $moved"
 detailed_placement
 
-# TRUNK
-# The clock runs from the southwest pin along the southern band, above the stores, to a
-# fork at the middle of the core. From the fork one branch goes up each lane channel to
-# the middle of its lane, and one to each half of the band. Each branch ends on a tap net,
-# and the tree builder then builds the tree below each tap. The trunk's buffers are SLVT,
-# one every CTS_TRUNK_STEP um along the way, and its wires go on M6 and M7.
-proc um {value} {
-  global dbu
-  return [expr {round($value * $dbu)}]
-}
-set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
-set core [$block getCoreArea]
-set lane_columns {}
-set stores_top [$core yMin]
-set band_top [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    set band_top [expr {min($band_top, [$box yMin])}]
-    if {[$inst getOrient] eq "MY"} {
-      lappend lane_columns [list [$box xMin] [$box xMax]]
-    }
-  } else {
-    set stores_top [expr {max($stores_top, [$box yMax])}]
-  }
-}
-# Each lane column runs from its west bank to the next bank east, and its channel lies
-# between them.
-set lane_columns [lsort -integer -index 0 [lsort -unique $lane_columns]]
-set lanes {}
-foreach column $lane_columns {
-  lassign $column west_min west_max
-  set east_min [$core xMax]
-  set east_max [$core xMax]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$inst getOrient] ne "MY"
-        && [$box xMin] > $west_max && [$box xMin] < $east_min} {
-      set east_min [$box xMin]
-      set east_max [$box xMax]
-    }
-  }
-  lappend lanes [list $west_min $east_max [expr {($west_max + $east_min) / 2}]]
-}
-puts "Lane columns (channel middles): [lmap lane $lanes {format %.2f [expr {[lindex $lane 2] / double($dbu)}]}]"
-set trunk_y [expr {($stores_top + $band_top) / 2}]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-
-# Sinks by group: the band's west and east halves, and each lane.
-set groups [dict create]
-foreach iterm [$clock_net getITerms] {
-  lassign [center $iterm] x y
-  if {$y < $band_top} {
-    set group [expr {$x < $middle_x ? "band_west" : "band_east"}]
-  } else {
-    set group lane0
-    set index 0
-    foreach lane $lanes {
-      if {$x >= [lindex $lane 0]} {
-        set group lane$index
-      }
-      incr index
-    }
-  }
-  dict lappend groups $group $iterm
-}
-
-# Lays buffers along the way through the points (x y in database units), at most step
-# apart, the first at the start if first is 1, else one step in, and the last at the end.
-# Returns the net that the last buffer drives. The branches start with a buffer at the
-# fork, so that the fork's own net is short.
-proc lay_chain {name input points step first} {
-  global block trunk_master
-  set length 0
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-  }
-  set count [expr {max(1, int(ceil(double($length) / $step)))}]
-  set net $input
-  for {set index [expr {$first ? 0 : 1}]} {$index <= $count} {incr index} {
-    # the point at this share of the way
-    set left [expr {$length * $index / $count}]
-    set point [lindex $points 0]
-    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-      set piece [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-      if {$left <= $piece} {
-        set share [expr {$piece == 0 ? 0.0 : double($left) / $piece}]
-        set point [list [expr {round([lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0]))}] \
-                        [expr {round([lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1]))}]]
-        break
-      }
-      set left [expr {$left - $piece}]
-      set point $b
-    }
-    set buffer [odb::dbInst_create $block $trunk_master "${name}_buf$index"]
-    set output [odb::dbNet_create $block "${name}_net$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {[lindex $point 0] - [$trunk_master getWidth] / 2}] [lindex $point 1]
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  return $net
-}
-
-set sinks [$clock_net getITerms]
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_x [$pin_box xCenter]
-set step [um $::env(CTS_TRUNK_STEP)]
-set fork [lay_chain clk_trunk $clock_net [list [list $pin_x [expr {[$core yMin] + [um 1]}]] \
-  [list $pin_x $trunk_y] [list $middle_x $trunk_y]] $step 1]
-set taps [dict create]
-dict for {group members} $groups {
-  set x 0
-  set y 0
-  foreach iterm $members {
-    lassign [center $iterm] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  set x [expr {$x / [llength $members]}]
-  set y [expr {$y / [llength $members]}]
-  if {[string match lane* $group]} {
-    set x [lindex [lindex $lanes [string range $group 4 end]] 2]
-  }
-  set tap [lay_chain clk_$group $fork [list [list $middle_x $trunk_y] [list $x $trunk_y] [list $x $y]] $step 1]
-  foreach iterm $members {
-    $iterm disconnect
-    $iterm connect $tap
-  }
-  dict set taps $group $tap
-  puts [format "  %-10s %5d sinks, tap at %.1f %.1f um" $group [llength $members] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-detailed_placement
-
 # TREE
 # The builder's depth changes with its skew bound and root cell, by up to 80 ps of
 # latency on this layout, and a tree built again after others comes out a little
@@ -301,9 +161,9 @@ proc latest_arrival {} {
 }
 
 proc build_tree {skew root} {
-  global clock_buffers taps
+  global clock_buffers clock_net
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $root -max_skew $skew \
-    -no_gate_clones -clk_nets [lmap net [dict values $taps] {$net getName}]
+    -no_gate_clones -clk_nets [list [$clock_net getName]]
   set latest [latest_arrival]
   puts [format "Tree with -max_skew %s and %s: latest register at %.1f ps" $skew $root $latest]
   return $latest
@@ -325,155 +185,35 @@ if {$latest > $::env(CTS_LATEST_AIM)} {
 }
 report_cts
 
-# BALANCE
-# The branches differ in length and in the trees below them. Each group's registers are
-# found through its tap, its gate copies and their buffers. A group whose mean register
-# arrival is early gets buffers at the head of its tap, as many as its lag over the
-# latest group takes at CTS_PAD_DELAY ps a buffer at first, and at the delay that its
-# last buffers gave after that, until every group is within two thirds of a buffer of
-# the latest one, which gets none.
-proc group_registers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
-        lappend nets [[$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
-      } else {
-        lappend found "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
-}
-proc group_means {} {
-  global members
-  set arrivals [register_arrivals]
-  set means [dict create]
-  dict for {group pins} $members {
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-      if {[dict exists $arrivals $pin]} {
-        set total [expr {$total + [dict get $arrivals $pin]}]
-        incr count
-      }
-    }
-    dict set means $group [expr {$total / max(1, $count)}]
-  }
-  return $means
-}
-proc trunk_report {} {
-  global block
-  estimate_parasitics -placement
-  foreach inst [$block getInsts] {
-    if {[regexp {^clk_.*_(buf|pad)} [$inst getName]]} {
-      lappend rows [list [$inst getName] [clock_arrival $inst A]]
-    }
-  }
-  foreach row [lsort -real -index 1 $rows] {
-    puts [format "  %-28s %6.1f ps" {*}$row]
-  }
-}
-proc clock_arrival {inst pin} {
-  return [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/$pin"] arrival_max_rise]
-}
-puts "Trunk and pads, clock at each input"
-trunk_report
-
-set pad_master [$db findMaster $::env(CTS_PAD_BUFFER)]
-set members [dict create]
-set pad_delay [dict create]
-dict for {group tap} $taps {
-  dict set members $group [group_registers $tap]
-  dict set pad_delay $group $::env(CTS_PAD_DELAY)
-}
-set pads 0
-set means [group_means]
-set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
-puts "Reference group: $reference"
-for {set round 0} {$round < 6} {incr round} {
-  set latest_mean [dict get $means $reference]
-  puts "Balance round $round: [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] {, }] ps"
-  set added [dict create]
-  dict for {group mean} $means {
-    # A group lagging by less than two thirds of a buffer is left as it is, so that no
-    # group overshoots the reference by more than a third.
-    set count [expr {int(floor(($latest_mean - $mean) / [dict get $pad_delay $group] + 1.0 / 3))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set tap [dict get $taps $group]
-      set driver [lindex [lmap iterm [$tap getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set iterm
-      }] 0]
-      lassign [center $driver] x y
-      set buffer [insert_buffer -buffer_cell [$pad_master getName] -net [$tap getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clk_${group}_pad -net_name clk_${group}_padnet]
-      dict set taps $group [[[$block findInst [get_full_name [get_cells $buffer]]] findITerm Y] getNet]
-      incr pads
-    }
-    if {$count > 0} {
-      dict set added $group $count
-    }
-  }
-  if {[dict size $added] == 0} {
-    break
-  }
-  detailed_placement
-  set before $means
-  set means [group_means]
-  dict for {group count} $added {
-    set delay [expr {([dict get $means $group] - [dict get $before $group]) / $count}]
-    if {$delay > 1.0} {
-      dict set pad_delay $group $delay
-    }
-  }
-}
-puts "Pads: $pads"
-puts "Trunk and pads after balancing"
-trunk_report
-
-# The trunk's own nets, not those of the pads, keep to M6 and M7.
-set trunk_nets [lmap net [$block getNets] {
-  if {![regexp {^clk_(trunk|lane[0-9]+|band_west|band_east)_net[0-9]+$} [$net getName]]} continue
-  $net getName
-}]
-set_net_routing -layers M6-M7 [get_nets $trunk_nets]
-puts "Trunk: [llength $trunk_nets] nets on M6 and M7"
-
 # SRAM TAPS
 # Each SRAM gate stands beside its SRAM's clock pin and drives it through a buffer. The
 # SRAM is to be clocked CTS_SRAM_LEAD ps before the mean arrival of the registers that
 # drive its inputs, but no earlier than CTS_SRAM_WINDOW ps before the latest register,
-# which keeps SRAMs and registers in one skew window. The gate's clock pin joins the tree
-# near by (within the reach, else within twice, four or eight times it while no pin comes
-# within the tolerance), on the pin of a tree net whose clock, with the branch's wire and
-# the gate and buffer's delay, comes nearest that aim.
-# The delay from the tap to the SRAM starts as CTS_SRAM_PATH_DELAY ps and is then
-# measured, and an SRAM that misses its aim by more than CTS_SRAM_TOLERANCE ps is tapped
-# once more with the measured delay.
+# which keeps SRAMs and registers in one skew window. On the routed tree these branches
+# came 10 to 15 ps earlier against the registers than the placement estimate had them, so
+# the aim on the estimate is CTS_SRAM_ROUTE_SHIFT ps later. The register tree offers such
+# early clocks only on its upper nets, which run further away. The gate's clock pin therefore joins the
+# tree net whose pin, within CTS_SRAM_REACH um or twice that up to CTS_SRAM_FEED_REACH, gives
+# the SRAM a clock nearest its aim: the pin's arrival, plus CTS_SRAM_WIRE_DELAY ps/um for a
+# branch within the reach, or for a farther one a feed buffer beside the pin
+# (CTS_SRAM_FEED_DELAY ps and CTS_SRAM_FEED_WIRE_DELAY ps/um), plus CTS_SRAM_PATH_DELAY ps
+# for the gate and its buffer. A feed buffer keeps the long branch's wire off the upper
+# net. Each SRAM's clock is then measured, and one that misses its aim by more than
+# CTS_SRAM_TOLERANCE ps is tapped once more, with its aim moved by its miss.
 proc tree_pins {} {
-  global clock_net
+  global clock_net sram_gates
   set pins {}
   set nets [list $clock_net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
-      lappend pins $iterm
-      if {![$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $sram_gates $inst] >= 0 || [string match *_feed [$inst getName]]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins $iterm
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -506,7 +246,6 @@ set reach [expr {round($::env(CTS_SRAM_REACH) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO_X) * $dbu)}]
 set sram_buffer [$db findMaster $::env(CTS_SRAM_BUFFER)]
 set aims [dict create]
-set path_delays [dict create]
 foreach gate $sram_gates {
   set output [[$gate findITerm GCLK] getNet]
   set pin [lindex [lmap iterm [$output getITerms] {
@@ -531,9 +270,8 @@ foreach gate $sram_gates {
     error "no register drives $sram_name"
   }
   set mean [expr {[::tcl::mathop::+ {*}$times] / double([llength $times])}]
-  set aim [expr {max($mean - $::env(CTS_SRAM_LEAD), $latest - $::env(CTS_SRAM_WINDOW))}]
+  set aim [expr {max($mean - $::env(CTS_SRAM_LEAD), $latest - $::env(CTS_SRAM_WINDOW)) + $::env(CTS_SRAM_ROUTE_SHIFT)}]
   dict set aims $gate $aim
-  dict set path_delays $gate $::env(CTS_SRAM_PATH_DELAY)
   puts [format "  %-48s %4d drivers, mean %6.1f ps, aim %6.1f ps" [string map {\\ ""} [$sram getName]] \
     [llength $times] $mean $aim]
 
@@ -558,47 +296,77 @@ foreach gate $sram_gates {
   $buffer setPlacementStatus PLACED
 }
 
-proc tap_sram {gate} {
-  global aims path_delays reach dbu
-  set target [expr {[dict get $aims $gate] - [dict get $path_delays $gate]}]
+proc tap_sram {gate shift} {
+  global aims reach dbu block sram_buffer
+  set aim [expr {[dict get $aims $gate] - $shift}]
   set gate_pin [$gate findITerm CLK]
-  if {[$gate_pin getNet] ne "NULL"} {
+  set feed [$block findInst "[$gate getName]_feed"]
+  if {$feed ne "NULL"} {
+    set feed_net [[$feed findITerm Y] getNet]
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+  } elseif {[$gate_pin getNet] ne "NULL"} {
     $gate_pin disconnect
   }
   estimate_parasitics -placement
   lassign [center $gate_pin] x y
   set best {}
-  for {set limit $reach} {$limit <= 8 * $reach && ($best eq ""
-       || [lindex $best 1] > $::env(CTS_SRAM_TOLERANCE))} {incr limit $limit} {
+  set farthest [expr {round($::env(CTS_SRAM_FEED_REACH) * $dbu)}]
+  set limits [list $reach]
+  while {[lindex $limits end] < $farthest} {
+    lappend limits [expr {min(2 * [lindex $limits end], $farthest)}]
+  }
+  foreach limit $limits {
+    if {$best ne "" && [lindex $best 1] <= $::env(CTS_SRAM_TOLERANCE)} {
+      break
+    }
     foreach iterm [tree_pins] {
-      if {[$iterm getInst] eq $gate} {
-        continue
-      }
       lassign [center $iterm] tap_x tap_y
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$distance > $limit} {
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$distance > $limit / double($dbu)} {
         continue
       }
       set arrival [clock_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-      set error [expr {abs($arrival + $::env(CTS_SRAM_WIRE_DELAY) * $distance / $dbu - $target)}]
+      if {$distance <= $reach / double($dbu)} {
+        set branch [expr {$::env(CTS_SRAM_WIRE_DELAY) * $distance}]
+      } else {
+        set branch [expr {$::env(CTS_SRAM_FEED_DELAY) + $::env(CTS_SRAM_FEED_WIRE_DELAY) * $distance}]
+      }
+      set predicted [expr {$arrival + $branch + $::env(CTS_SRAM_PATH_DELAY)}]
+      set error [expr {abs($predicted - $aim)}]
       if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $iterm $error [expr {$distance / double($dbu)}] $arrival]
+        set best [list $iterm $error $distance $arrival $predicted]
       }
     }
   }
   if {$best eq ""} {
     error "no tree pin near the clock gate [$gate getName]"
   }
-  lassign $best iterm error distance arrival
-  $gate_pin connect [$iterm getNet]
-  puts [format "  %-48s tap %-40s %6.1f ps, %5.1f um away" [string map {\\ ""} [[sram_of $gate] getName]] \
-    [string map {\\ ""} [[$iterm getInst] getName]] $arrival $distance]
-  return $arrival
+  lassign $best iterm error distance arrival predicted
+  if {$distance <= $reach / double($dbu)} {
+    $gate_pin connect [$iterm getNet]
+    set how "wire"
+  } else {
+    lassign [center $iterm] tap_x tap_y
+    set feed [odb::dbInst_create $block $sram_buffer "[$gate getName]_feed"]
+    set feed_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_feed"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [$iterm getNet]
+    [$feed findITerm Y] connect $feed_net
+    $gate_pin connect $feed_net
+    $feed setLocation $tap_x $tap_y
+    $feed setPlacementStatus PLACED
+    set how "feed"
+  }
+  puts [format "  %-48s tap %-36s %6.1f ps, %5.1f um, %s, SRAM %6.1f ps expected" \
+    [string map {\\ ""} [[sram_of $gate] getName]] [string map {\\ ""} [[$iterm getInst] getName]] \
+    $arrival $distance $how $predicted]
+  return $predicted
 }
 
-set tap_arrivals [dict create]
+set expected [dict create]
 foreach gate $sram_gates {
-  dict set tap_arrivals $gate [tap_sram $gate]
+  dict set expected $gate [tap_sram $gate 0.0]
 }
 detailed_placement
 
@@ -621,11 +389,9 @@ proc sram_report {} {
 puts "SRAM clocks after the taps"
 set misses [sram_report]
 if {[llength $misses] > 0} {
-  puts "Tapped again with the measured delay: [llength $misses]"
+  puts "Tapped again with the aim moved by the miss: [llength $misses]"
   foreach gate $misses {
-    set measured [expr {[clock_arrival [sram_of $gate] clk] - [clock_arrival $gate CLK]}]
-    dict set path_delays $gate $measured
-    tap_sram $gate
+    tap_sram $gate [expr {[clock_arrival [sram_of $gate] clk] - [dict get $expected $gate]}]
   }
   detailed_placement
   puts "SRAM clocks after the second taps"

@@ -37,22 +37,18 @@ SLEW_MARGIN = 10
 CAP_MARGIN = 10
 SETUP_MARGIN = 0
 
-# Clock tree. A trunk of CTS_TRUNK_BUFFER, one every CTS_TRUNK_STEP um, runs from the pin
-# to a tap in each lane and each half of the band. The builder is tried below the taps
-# with each skew bound (ps) and root cell in turn, until the latest register is clocked
-# within the aim (ps, placement estimate, late derate). Early taps then get buffers of
-# CTS_PAD_BUFFER, about CTS_PAD_DELAY ps each, until the groups' mean arrivals agree.
+# Clock tree. The builder is tried with each skew bound (ps) and root cell in turn, until
+# the latest register is clocked within the aim (ps, placement estimate, late derate).
 # Clock gates are copied for clusters of at most CTS_GATE_FANOUT registers within
 # CTS_GATE_SPAN um (x plus y), each copy driving its cluster through one buffer. SRAMs are
 # aimed CTS_SRAM_LEAD ps before their drivers, but no earlier than CTS_SRAM_WINDOW ps
-# before the latest register; their gates tap the tree within CTS_SRAM_REACH um, counting
-# CTS_SRAM_WIRE_DELAY ps/um for the branch and first CTS_SRAM_PATH_DELAY ps for the gate
-# and buffer, and are tapped again where they miss the aim by over CTS_SRAM_TOLERANCE ps.
+# before the latest register, on the routed tree; on the placement estimate the aim is
+# CTS_SRAM_ROUTE_SHIFT ps later. Their gates tap the tree within CTS_SRAM_REACH um, counting
+# CTS_SRAM_WIRE_DELAY ps/um, or up to CTS_SRAM_FEED_REACH um through a feed buffer
+# (CTS_SRAM_FEED_DELAY ps and CTS_SRAM_FEED_WIRE_DELAY ps/um), and CTS_SRAM_PATH_DELAY ps
+# for the gate and buffer; they are tapped again where they miss the aim by over
+# CTS_SRAM_TOLERANCE ps.
 CTS_WIRE_LAYER = M5
-CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-CTS_TRUNK_STEP = 100
-CTS_PAD_BUFFER = BUFx12f_ASAP7_75t_SL
-CTS_PAD_DELAY = 15
 CTS_TRIALS = 30:BUFx24_ASAP7_75t_SL 30:BUFx16f_ASAP7_75t_SL 25:BUFx24_ASAP7_75t_SL \
   25:BUFx16f_ASAP7_75t_SL 20:BUFx24_ASAP7_75t_SL 20:BUFx16f_ASAP7_75t_SL
 CTS_LATEST_AIM = 355
@@ -60,10 +56,14 @@ CTS_GATE_FANOUT = 16
 CTS_GATE_SPAN = 10
 CTS_GATE_BUFFER = BUFx6f_ASAP7_75t_SL
 CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
-CTS_SRAM_LEAD = 40
+CTS_SRAM_LEAD = 35
 CTS_SRAM_WINDOW = 52
+CTS_SRAM_ROUTE_SHIFT = 10
 CTS_SRAM_REACH = 40
+CTS_SRAM_FEED_REACH = 80
 CTS_SRAM_WIRE_DELAY = 0.25
+CTS_SRAM_FEED_DELAY = 15
+CTS_SRAM_FEED_WIRE_DELAY = 0.15
 CTS_SRAM_PATH_DELAY = 54
 CTS_SRAM_TOLERANCE = 6
 HOLD_MARGIN = 5
@@ -76,9 +76,9 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN LANE_CHANNEL
 PDN_SETTINGS = PDN_M5_PITCH PDN_M6M7_PITCH PDN_MESH_PITCH
 PLACE_SETTINGS = PLACE_DENSITY SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 REPORT_SETTINGS = IR_BUMP_PITCH IR_BUMP_SIZE
-CTS_SETTINGS = CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_PAD_BUFFER CTS_PAD_DELAY CTS_TRIALS \
-  CTS_LATEST_AIM CTS_GATE_FANOUT CTS_GATE_SPAN CTS_GATE_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEAD CTS_SRAM_WINDOW \
-  CTS_SRAM_REACH CTS_SRAM_WIRE_DELAY CTS_SRAM_PATH_DELAY CTS_SRAM_TOLERANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MACRO_HALO_X
+CTS_SETTINGS = CTS_WIRE_LAYER CTS_TRIALS \
+  CTS_LATEST_AIM CTS_GATE_FANOUT CTS_GATE_SPAN CTS_GATE_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEAD CTS_SRAM_WINDOW CTS_SRAM_ROUTE_SHIFT \
+  CTS_SRAM_REACH CTS_SRAM_FEED_REACH CTS_SRAM_WIRE_DELAY CTS_SRAM_FEED_DELAY CTS_SRAM_FEED_WIRE_DELAY CTS_SRAM_PATH_DELAY CTS_SRAM_TOLERANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MACRO_HALO_X
 ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPORT_SETTINGS) \
   $(CTS_SETTINGS) $(ROUTE_SETTINGS)
