@@ -2,6 +2,27 @@ set stage_input 5_route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# CONNECTIONS
+# The stage fails on an open or dangling wire, a supply whose shapes fall apart, or a
+# cell or macro supply pin left unconnected.
+set block [ord::get_db_block]
+set opens [check_wiring]
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "Wiring faults: $opens; unconnected supply pins: [llength $loose]"
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/6_grid_$net.rpt
+}
+if {$opens > 0 || [llength $loose] > 0} {
+  error "routed layout not whole: $opens wiring faults, [llength $loose] unconnected supply pins [lrange $loose 0 4]"
+}
+
 # HAND-OFF FILES
 # The DEF goes out before extraction, which drops the router's patches. The netlist
 # leaves out fillers and taps, which have no logic.
@@ -49,7 +70,6 @@ foreach side {max min} corner {slow fast} word {setup hold} {
 close $summary
 
 # CELLS
-set block [ord::get_db_block]
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -17,5 +17,6 @@ r02_placement_lanes4      55c97fc  placement      +17.4    0        -          -
 r03_placement_lanes3      f60a7c0  placement      +13.3    0        -10.0      -         -      83,757   13,403
 r04_routed_lanes3         6f85943  GDS            +27.6    0        +2.7       0         0      91,830   14,729
 r05_signoff_first         6f85943  sign-off       +27.6    0        +2.7       0         0      91,830   14,486
-r06_clock_trunk_trial     (below)  GDS            +17.7    0        +4.6       -         0      -        -
+r06_clock_trunk_trial     9e8e477  GDS            +17.7    0        +4.6       -         0      -        -
+r07_sram_early_taps       a174b8f  GDS            +22.5    0        +5.1       0         0      88,410   14,429
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============

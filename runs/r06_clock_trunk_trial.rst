@@ -46,5 +46,5 @@ Decision: the builder's tree from the pin stays (run r04: registers 267.4
 to 296.7 ps, insertion 302.9 ps), and the designed trunk is an open item. A
 trunk would need its balance judged on global-route parasitics, or pads set
 after routing, and a stage delay nearer the builder's. The trunk's scripts
-are those of the commit that adds this record; the next commit takes them
+are those of commit 9e8e477, which added this record; the next commit took them
 out again. The cell count and area of this layout were not recorded.
