@@ -15,12 +15,18 @@ reference store 80.9 ps), from an SRAM clock-to-output of 239.8 ps with the
 +2.7 ps with 5,309 hold buffers), B2 (no global-route overflow), B3
 (insertion 302.9 ps and skew 58.4 ps at SS over every clock pin), B5 (the
 sign-off clocks check, port registers within 11.8 ps of the mean) and S3
-(skew measured over every clock pin, SRAMs included). The SRAMs do not lead
-their drivers as the fix of S3 intended, since the gate in front of each
-SRAM takes about 55 ps; hold buffers cover their inputs, and the
-specification's Clocking section records the shortfall. B4 is closed by the
+(skew measured over every clock pin, SRAMs included). B4 is closed by the
 sign-off's power (102.2 mW) and its drop with the rails fed at points that
 stand for a 50 um bump grid (2.37% on VDD, 1.76% on VSS).
+
+On that layout the SRAMs still came 4 to 16 ps after their drivers. Run r07
+(commit a174b8f) taps each SRAM's gate on an upper net of the tree and holds
+the 60 ps window over the clock sinks, registers and SRAM clock pins, with
+the clock gates counted as cells of the tree: at SS the SRAMs lead their
+drivers by 8.8 to 29.2 ps, skew over the sinks is 40.6 ps and insertion
+298.7 ps, and the hold buffers of B1 fell to 2,083. The lead is short of the
+40 ps that B1 and S3 planned; the specification's Clocking section records
+the shortfall.
 
 First review
 ------------

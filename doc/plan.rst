@@ -572,9 +572,9 @@ levels of the tree near an SRAM arrive too late for that, so an SRAM gate
 takes its clock from an upper tree net within 80 um, through a feed buffer
 beside that net's pin where the net lies more than 40 um away. The tap is
 chosen on the placement estimate and checked once more after the SRAM's
-clock is measured. On the routed tree these branches came 10 to 15 ps
-earlier against the registers than the estimate had them, so the aim on the
-estimate is 10 ps later than the routed aim.
+clock is measured. On a routed tree these branches came up to 18 ps (10 ps
+on average) earlier against the registers than the estimate had them, so
+the aim on the estimate is 10 ps later than the routed aim.
 
 The plan asked for a lead of about 40 ps. On the routed layout at SS the
 SRAMs lead their drivers by 8.8 to 29.2 ps (23.1 ps on average), and skew

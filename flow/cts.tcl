@@ -189,13 +189,14 @@ report_cts
 # Each SRAM gate stands beside its SRAM's clock pin and drives it through a buffer. The
 # SRAM is to be clocked CTS_SRAM_LEAD ps before the mean arrival of the registers that
 # drive its inputs, but no earlier than CTS_SRAM_WINDOW ps before the latest register,
-# which keeps SRAMs and registers in one skew window. On the routed tree these branches
-# came 10 to 15 ps earlier against the registers than the placement estimate had them, so
-# the aim on the estimate is CTS_SRAM_ROUTE_SHIFT ps later. The register tree offers such
-# early clocks only on its upper nets, which run further away. The gate's clock pin therefore joins the
-# tree net whose pin, within CTS_SRAM_REACH um or twice that up to CTS_SRAM_FEED_REACH, gives
-# the SRAM a clock nearest its aim: the pin's arrival, plus CTS_SRAM_WIRE_DELAY ps/um for a
-# branch within the reach, or for a farther one a feed buffer beside the pin
+# which keeps SRAMs and registers in one skew window. On a routed tree these branches came
+# up to 18 ps (10 ps on average) earlier against the registers than the placement
+# estimate had them, so the aim on the estimate is CTS_SRAM_ROUTE_SHIFT ps later. The
+# register tree offers such early clocks only on its upper nets, which run further away.
+# The gate's clock pin therefore joins the tree net whose pin, within CTS_SRAM_REACH um
+# or twice that up to CTS_SRAM_FEED_REACH, gives the SRAM a clock nearest its aim: the
+# pin's arrival, plus CTS_SRAM_WIRE_DELAY ps/um for a branch within the reach, or for a
+# farther one a feed buffer beside the pin
 # (CTS_SRAM_FEED_DELAY ps and CTS_SRAM_FEED_WIRE_DELAY ps/um), plus CTS_SRAM_PATH_DELAY ps
 # for the gate and its buffer. A feed buffer keeps the long branch's wire off the upper
 # net. Each SRAM's clock is then measured, and one that misses its aim by more than

@@ -1,6 +1,11 @@
 Runs
 ====
 
+runs/signoff.csv holds the main figures of the last whole sign-off, written
+by ``signoff run signoff/acq_engine.toml --record`` (``make signoff
+SIGNOFF_FLAGS=--record``); the sign-off's record check holds each later run
+to them.
+
 Each row is one run of the flow that decided something, and each run has a
 short record beside this file. Slack is in ps at the slow corner (SS) in the
 functional mode, and hold at the fast corner (FF). Placed runs have ideal
