@@ -16,17 +16,16 @@ layouts were routed, all on the placement of run r04's flow with the
 builder's tree from the pin; figures are our clock script's on the router's
 extraction, SS, functional mode.
 
-=====================================  ======  =============  ==========  ==========
-tap rule                               lead    SRAMs (ps)     skew (ps)   checks
-                                       aimed   lead min/mean             passed
-                                               /max (ps)
-=====================================  ======  =============  ==========  ==========
-any tree pin up to 320 um, a feed      40      44 / 64 / 81   93.1        8 of 12
+=====================================  ====  ================  =========  ========
+tap rule                               aim   lead, ps          skew, ps   checks
+                                       (ps)  (min/mean/max)
+=====================================  ====  ================  =========  ========
+any tree pin up to 320 um, a feed      40    44 / 64 / 81      93.1       8 of 12
 buffer beyond 40 um
-feeds up to 80 um                      40      8 / 39 / 62    74.4        10 of 12
-feeds up to 80 um, aim 10 ps later     35      9 / 23 / 29    40.6        12 of 12
+feeds up to 80 um                      40    8 / 39 / 62       74.4       10 of 12
+feeds up to 80 um, aim 10 ps later     35    9 / 23 / 29       40.6       12 of 12
 on the estimate (kept)
-=====================================  ======  =============  ==========  ==========
+=====================================  ====  ================  =========  ========
 
 With feeds of up to 260 um, the estimate timed the long branches 100 to
 150 ps slower than the router's extraction found them, against about 58 ps
