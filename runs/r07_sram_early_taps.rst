@@ -25,6 +25,7 @@ buffer beyond 40 um
 feeds up to 80 um                      40    8 / 39 / 62       74.4       10 of 12
 feeds up to 80 um, aim 10 ps later     35    9 / 23 / 29       40.6       12 of 12
 on the estimate (kept)
+the same, after sign-off               40    8 / 30 / 51       57.8       12 of 12
 =====================================  ====  ================  =========  ========
 
 With feeds of up to 260 um, the estimate timed the long branches 100 to
@@ -37,6 +38,12 @@ of aim can move an SRAM by a whole level: that is the spread between the
 second and third rows. In every lane the upper east bank finds only late
 nets within 80 um and leads by 9 to 11 ps; the other SRAMs lead by 21 to
 29 ps.
+
+The last row was routed after the sign-off of run r08, with the aim at
+40 ps (``make final CTS_SRAM_LEAD=40`` on commit bc35662). The mean lead
+rose by 7 ps, but one SRAM came 51 ps early, the window left 2.2 ps to
+spare, and the router's setup slack fell from +22.5 to +17.6 ps, so the
+aim of 35 ps stays.
 
 The kept layout (commit a174b8f), at SS on the router's extraction:
 insertion 298.7 ps, registers 268.3 to 298.7 ps, SRAMs 258.1 to 281.2 ps,
