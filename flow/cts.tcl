@@ -1,5 +1,6 @@
 set stage_input 3_5_place.odb
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] sram_drivers.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -243,7 +244,6 @@ foreach name [dict keys $arrivals] {
   dict set clock_pins [string range $name 0 [expr {[string last / $name] - 1}]] $name
 }
 
-set reach [expr {round($::env(CTS_SRAM_REACH) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO_X) * $dbu)}]
 set sram_buffer [$db findMaster $::env(CTS_SRAM_BUFFER)]
 set aims [dict create]
@@ -254,21 +254,14 @@ foreach gate $sram_gates {
     set iterm
   }] 0]
   set sram [$pin getInst]
-  set sram_name [get_full_name [get_cells [$sram getName]]]
-  set inputs [lmap iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
-    string cat $sram_name / [[$iterm getMTerm] getName]
-  }]
   set times {}
-  foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
-    set name [get_full_name $start]
-    set owner [string range $name 0 [expr {[string last / $name] - 1}]]
+  foreach owner [sram_driver_owners $sram] {
     if {[dict exists $clock_pins $owner]} {
       lappend times [dict get $arrivals [dict get $clock_pins $owner]]
     }
   }
   if {[llength $times] == 0} {
-    error "no register drives $sram_name"
+    error "no register drives [$sram getName]"
   }
   set mean [expr {[::tcl::mathop::+ {*}$times] / double([llength $times])}]
   set aim [expr {max($mean - $::env(CTS_SRAM_LEAD), $latest - $::env(CTS_SRAM_WINDOW)) + $::env(CTS_SRAM_ROUTE_SHIFT)}]
@@ -298,7 +291,7 @@ foreach gate $sram_gates {
 }
 
 proc tap_sram {gate shift} {
-  global aims reach dbu block sram_buffer
+  global aims dbu block sram_buffer
   set aim [expr {[dict get $aims $gate] - $shift}]
   set gate_pin [$gate findITerm CLK]
   set feed [$block findInst "[$gate getName]_feed"]
@@ -312,10 +305,9 @@ proc tap_sram {gate shift} {
   estimate_parasitics -placement
   lassign [center $gate_pin] x y
   set best {}
-  set farthest [expr {round($::env(CTS_SRAM_FEED_REACH) * $dbu)}]
-  set limits [list $reach]
-  while {[lindex $limits end] < $farthest} {
-    lappend limits [expr {min(2 * [lindex $limits end], $farthest)}]
+  set limits [list $::env(CTS_SRAM_REACH)]
+  while {[lindex $limits end] < $::env(CTS_SRAM_FEED_REACH)} {
+    lappend limits [expr {min(2 * [lindex $limits end], $::env(CTS_SRAM_FEED_REACH))}]
   }
   foreach limit $limits {
     if {$best ne "" && [lindex $best 1] <= $::env(CTS_SRAM_TOLERANCE)} {
@@ -324,11 +316,11 @@ proc tap_sram {gate shift} {
     foreach iterm [tree_pins] {
       lassign [center $iterm] tap_x tap_y
       set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      if {$distance > $limit / double($dbu)} {
+      if {$distance > $limit} {
         continue
       }
       set arrival [clock_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-      if {$distance <= $reach / double($dbu)} {
+      if {$distance <= $::env(CTS_SRAM_REACH)} {
         set branch [expr {$::env(CTS_SRAM_WIRE_DELAY) * $distance}]
       } else {
         set branch [expr {$::env(CTS_SRAM_FEED_DELAY) + $::env(CTS_SRAM_FEED_WIRE_DELAY) * $distance}]
@@ -344,7 +336,7 @@ proc tap_sram {gate shift} {
     error "no tree pin near the clock gate [$gate getName]"
   }
   lassign $best iterm error distance arrival predicted
-  if {$distance <= $reach / double($dbu)} {
+  if {$distance <= $::env(CTS_SRAM_REACH)} {
     $gate_pin connect [$iterm getNet]
     set how "wire"
   } else {

@@ -124,7 +124,7 @@ $(LAYOUT)/3_report.sha: $(LAYOUT)/3_5_place.sha
 $(LAYOUT)/3_report.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/report.tcl
 $(LAYOUT)/3_report.sha: STAMP_WORDS = $(call stamp_words,$(REPORT_SETTINGS))
 $(LAYOUT)/4_cts.sha: $(LAYOUT)/3_5_place.sha
-$(LAYOUT)/4_cts.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/setup.tcl flow/cts.tcl
+$(LAYOUT)/4_cts.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/setup.tcl flow/cts.tcl flow/sram_drivers.tcl
 $(LAYOUT)/4_cts.sha: STAMP_WORDS = $(call stamp_words,$(CTS_SETTINGS))
 $(LAYOUT)/5_route.sha: $(LAYOUT)/4_cts.sha
 $(LAYOUT)/5_route.sha: STAMP_FILES = $(LAYOUT)/4_cts.sha flow/route.tcl
@@ -211,7 +211,7 @@ $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/reports/6_timing.rpt: $(LAYOUT)/
 # A report stays in the logs folder, and is copied to reports/ only when every limit holds.
 CLOCK_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 $(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py scripts/clock_arrivals.tcl \
-		flow/kit.tcl
+		flow/kit.tcl flow/sram_drivers.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --clock-layer $(CTS_WIRE_LAYER) \
@@ -219,7 +219,7 @@ $(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py s
 		cat $(LAYOUT_LOGS)/4_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/4_clock.rpt $@
 $(LAYOUT)/final.spef: $(LAYOUT)/6_final.odb
 $(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef scripts/check_clock_tree.py \
-		scripts/clock_arrivals.tcl flow/kit.tcl
+		scripts/clock_arrivals.tcl flow/kit.tcl flow/sram_drivers.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --parasitics $(LAYOUT)/final.spef \

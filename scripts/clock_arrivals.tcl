@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] ../flow/kit.tcl]
+source [file join [file dirname [info script]] ../flow/sram_drivers.tcl]
 set platform $::env(PLATFORM_DIR)
 set process $::env(CLOCK_CORNER)
 
@@ -93,17 +94,10 @@ foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -f
 # SRAM DRIVERS
 # The registers whose outputs reach each SRAM's inputs.
 foreach name $srams {
-  set inst [$block findInst $name]
   set sram [get_full_name [get_cells $name]]
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-      lappend inputs "$sram/[[$iterm getMTerm] getName]"
-    }
-  }
-  foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
-    if {[dict exists $clock_pins [owner $pin]]} {
-      puts $output "sram_driver $sram [dict get $clock_pins [owner $pin]]"
+  foreach owner [sram_driver_owners [$block findInst $name]] {
+    if {[dict exists $clock_pins $owner]} {
+      puts $output "sram_driver $sram [dict get $clock_pins $owner]"
     }
   }
 }
