@@ -1,18 +1,10 @@
 set stage_input 5_route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] steps.tcl]
 
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 set started [clock seconds]
-
-proc read_parasitics {spef} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 
 # Worst slack and failing endpoints of each check at each corner, and the limit violators.
 proc timing_figures {} {
@@ -73,7 +65,7 @@ proc vt_family {master} {
 }
 
 # PARASITICS AND TIMING BEFORE
-read_parasitics $results/5_1_eco.spef
+extract_both_corners $results/5_1_eco.spef
 set before [timing_figures]
 set after $before
 set changes {}
@@ -200,22 +192,16 @@ if {[violation_count $before] == 0} {
   }
   puts "ECO: [llength $changes] cells changed, $rerouted nets to route again"
 
-  # INCREMENTAL ROUTE
+  # INCREMENTAL ROUTE AND FILL
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_1_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -verbose 1
-
-  # FILL
-  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-  global_connect
-  check_placement -verbose
+  route_and_fill $reports/5_1_eco_drc.rpt
 
   # The database and DEF are written before extraction, as after routing.
   write_db $results/5_1_eco.odb
   write_def $results/5_1_eco.def
 
   # PARASITICS AND TIMING AFTER
-  read_parasitics $results/5_1_eco.spef
+  extract_both_corners $results/5_1_eco.spef
   set after [timing_figures]
 }
 
@@ -253,3 +239,9 @@ if {[llength $changes] > 0} {
 }
 close $report
 puts [exec cat $reports/5_1_eco.rpt]
+
+# A violation left after the repair fails the stage, and make removes its database.
+set remaining [violation_count $after]
+if {$remaining > 0} {
+  error "ECO: $remaining setup, hold, slew or capacitance violations remain, see 5_1_eco.rpt"
+}

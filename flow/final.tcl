@@ -1,6 +1,7 @@
 set stage_input 5_1_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] steps.tcl]
 
 # CONNECTIONS
 # The stage fails on an open or dangling wire, a supply whose shapes fall apart, or a
@@ -32,12 +33,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
 write_sdc $results/final.sdc
 
 # PARASITICS
-# The kit has one set of extraction rules, which serves both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/final.spef
-}
+extract_both_corners $results/final.spef
 
 # TIMING AT BOTH CORNERS
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
@@ -47,15 +43,7 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
 
 set summary [open $reports/6_timing.rpt w]
-foreach corner {slow fast} {
-  set setup [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
-  set hold [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
-  puts $summary [format "%-5s setup worst slack %8.1f ps, hold worst slack %8.1f ps" $corner \
-    [get_property $setup slack] [get_property $hold slack]]
-}
-puts $summary [format "setup wns %s tns %s, hold wns %s tns %s (all corners)" \
-  [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
-  [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1]]
+write_slack_summary $summary
 
 foreach side {max min} corner {slow fast} word {setup hold} {
   puts $summary "\nTen worst $word paths at the $corner corner"

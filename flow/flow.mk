@@ -111,6 +111,18 @@ $(foreach name,$(LAYOUT_SETTINGS),$(eval $$(LAYOUT)/%: export $(name) := $$($(na
 # since a target's variables pass on to its prerequisites.
 stamp_words = $(foreach name,$(1),$(name)=$($(name)))
 
+# The checks, the GDS and the pictures are stamped on their scripts in the same way.
+$(LAYOUT)/3_picture.sha $(LAYOUT)/6_picture.sha: STAMP_FILES = flow/picture.tcl flow/kit.tcl
+$(LAYOUT)/3_checks.sha: STAMP_FILES = scripts/check_slices.py scripts/check_floorplan.py
+$(LAYOUT)/3_checks.sha: STAMP_WORDS = $(call stamp_words,$(LAYOUT_SETTINGS))
+$(LAYOUT)/4_checks.sha $(LAYOUT)/5_checks.sha $(LAYOUT)/5_1_checks.sha: STAMP_FILES = scripts/check_slices.py
+$(LAYOUT)/4_clock.sha $(LAYOUT)/6_clock.sha: STAMP_FILES = scripts/check_clock_tree.py scripts/clock_arrivals.tcl \
+  flow/kit.tcl flow/sram_drivers.tcl constraints/func.sdc constraints/shift.sdc
+$(LAYOUT)/4_clock.sha: STAMP_WORDS = $(call stamp_words,CTS_WIRE_LAYER)
+$(LAYOUT)/6_gds.sha: STAMP_FILES = flow/gds.py
+$(LAYOUT)/3_picture.sha $(LAYOUT)/6_picture.sha $(LAYOUT)/4_checks.sha $(LAYOUT)/5_checks.sha \
+  $(LAYOUT)/5_1_checks.sha $(LAYOUT)/6_clock.sha $(LAYOUT)/6_gds.sha: STAMP_WORDS =
+
 $(LAYOUT)/1_floorplan.sha: $(NETLIST)
 $(LAYOUT)/1_floorplan.sha: STAMP_FILES = $(NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl
 $(LAYOUT)/1_floorplan.sha: STAMP_WORDS = $(call stamp_words,$(FLOORPLAN_SETTINGS))
@@ -133,19 +145,19 @@ $(LAYOUT)/3_5_place.sha: $(LAYOUT)/3_4_scan_stitch.sha
 $(LAYOUT)/3_5_place.sha: STAMP_FILES = $(LAYOUT)/3_4_scan_stitch.sha flow/place.tcl
 $(LAYOUT)/3_5_place.sha: STAMP_WORDS = $(call stamp_words,$(PLACE_SETTINGS))
 $(LAYOUT)/3_report.sha: $(LAYOUT)/3_5_place.sha
-$(LAYOUT)/3_report.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/report.tcl
+$(LAYOUT)/3_report.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/report.tcl flow/steps.tcl
 $(LAYOUT)/3_report.sha: STAMP_WORDS = $(call stamp_words,$(REPORT_SETTINGS))
 $(LAYOUT)/4_cts.sha: $(LAYOUT)/3_5_place.sha
 $(LAYOUT)/4_cts.sha: STAMP_FILES = $(LAYOUT)/3_5_place.sha flow/setup.tcl flow/cts.tcl flow/sram_drivers.tcl
 $(LAYOUT)/4_cts.sha: STAMP_WORDS = $(call stamp_words,$(CTS_SETTINGS))
 $(LAYOUT)/5_route.sha: $(LAYOUT)/4_cts.sha
-$(LAYOUT)/5_route.sha: STAMP_FILES = $(LAYOUT)/4_cts.sha flow/route.tcl
+$(LAYOUT)/5_route.sha: STAMP_FILES = $(LAYOUT)/4_cts.sha flow/route.tcl flow/steps.tcl
 $(LAYOUT)/5_route.sha: STAMP_WORDS = $(call stamp_words,$(ROUTE_SETTINGS))
 $(LAYOUT)/5_1_eco.sha: $(LAYOUT)/5_route.sha
-$(LAYOUT)/5_1_eco.sha: STAMP_FILES = $(LAYOUT)/5_route.sha flow/eco.tcl
+$(LAYOUT)/5_1_eco.sha: STAMP_FILES = $(LAYOUT)/5_route.sha flow/eco.tcl flow/steps.tcl
 $(LAYOUT)/5_1_eco.sha: STAMP_WORDS = $(call stamp_words,$(ECO_SETTINGS) ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS)
 $(LAYOUT)/6_final.sha: $(LAYOUT)/5_1_eco.sha
-$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_1_eco.sha flow/final.tcl
+$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_1_eco.sha flow/final.tcl flow/steps.tcl
 $(LAYOUT)/6_final.sha: STAMP_WORDS =
 
 # STAGES
@@ -190,7 +202,7 @@ $(LAYOUT)/scan_chains.txt: $(LAYOUT)/3_4_scan_stitch.odb
 
 # PICTURE
 # The router's database is its own, so the picture is drawn from the DEF.
-$(LAYOUT)/reports/3_place.png: $(LAYOUT)/3_place.def flow/picture.tcl flow/kit.tcl
+$(LAYOUT)/reports/3_place.png: $(LAYOUT)/3_place.def $(LAYOUT)/3_picture.sha
 	@mkdir -p $(@D)
 	PICTURE=$@ PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/3_picture.log 2>&1 \
@@ -198,7 +210,7 @@ $(LAYOUT)/reports/3_place.png: $(LAYOUT)/3_place.def flow/picture.tcl flow/kit.t
 
 # CHECKS
 $(LAYOUT)/3_checks.log: $(LAYOUT)/3_place.def $(LAYOUT)/slice_map.txt $(LAYOUT)/scan_chains.txt \
-		scripts/check_slices.py scripts/check_floorplan.py flow/flow.mk
+		$(LAYOUT)/3_checks.sha
 	@{ $(PYTHON) scripts/check_slices.py $(LAYOUT)/3_place.def $(LAYOUT)/slice_map.txt \
 		&& $(PYTHON) scripts/check_floorplan.py $(LAYOUT)/3_place.def \
 			--chains $(LAYOUT)/scan_chains.txt $(foreach name,$(LAYOUT_SETTINGS),--set '$(name)=$($(name))') ; \
@@ -231,16 +243,14 @@ $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/reports/6_timing.rpt: $(LAYOUT)/
 # are the upper levels of the tree, so the routed tree is timed from the SPEF instead.
 # A report stays in the logs folder, and is copied to reports/ only when every limit holds.
 CLOCK_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
-$(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def scripts/check_clock_tree.py scripts/clock_arrivals.tcl \
-		flow/kit.tcl flow/sram_drivers.tcl
+$(LAYOUT)/reports/4_clock.rpt: $(LAYOUT)/4_cts.def $(LAYOUT)/4_clock.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --clock-layer $(CTS_WIRE_LAYER) \
 		--out $(LAYOUT_LOGS)/4_clock > $(LAYOUT_LOGS)/4_clock.rpt 2>&1; status=$$?; \
 		cat $(LAYOUT_LOGS)/4_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/4_clock.rpt $@
 $(LAYOUT)/final.spef: $(LAYOUT)/6_final.odb
-$(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef scripts/check_clock_tree.py \
-		scripts/clock_arrivals.tcl flow/kit.tcl flow/sram_drivers.tcl
+$(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef $(LAYOUT)/6_clock.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(PYTHON) scripts/check_clock_tree.py $< $(CLOCK_MODES) --parasitics $(LAYOUT)/final.spef \
@@ -248,7 +258,7 @@ $(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef scripts/
 		cat $(LAYOUT_LOGS)/6_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/6_clock.rpt $@
 
 # Slice registers after the tree and after routing.
-$(LAYOUT)/4_checks.log: $(LAYOUT)/4_cts.def $(LAYOUT)/slice_map.txt scripts/check_slices.py
+$(LAYOUT)/4_checks.log: $(LAYOUT)/4_cts.def $(LAYOUT)/slice_map.txt $(LAYOUT)/4_checks.sha
 	@$(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt > $@.new 2>&1 \
 		|| { cat $@.new >&2; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -257,7 +267,7 @@ $(LAYOUT)/4_checks.log: $(LAYOUT)/4_cts.def $(LAYOUT)/slice_map.txt scripts/chec
 # ROUTE CHECKS
 # The router's own count of violations must be zero, and the slices must stay put.
 $(LAYOUT)/5_checks.log: $(LAYOUT)/5_route.def $(LAYOUT)/reports/5_route_drc.rpt $(LAYOUT)/slice_map.txt \
-		scripts/check_slices.py
+		$(LAYOUT)/5_checks.sha
 	@{ $(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt \
 		&& count=$$(grep -c '^violation type' $(LAYOUT)/reports/5_route_drc.rpt); \
 		echo "router violations: $$count"; test "$$count" -eq 0; \
@@ -267,7 +277,7 @@ $(LAYOUT)/5_checks.log: $(LAYOUT)/5_route.def $(LAYOUT)/reports/5_route_drc.rpt 
 
 # The same after the ECO, which leaves the routed DEF as it was when it changes nothing.
 $(LAYOUT)/5_1_checks.log: $(LAYOUT)/5_1_eco.def $(LAYOUT)/reports/5_1_eco_drc.rpt $(LAYOUT)/5_route.def \
-		$(LAYOUT)/slice_map.txt scripts/check_slices.py
+		$(LAYOUT)/slice_map.txt $(LAYOUT)/5_1_checks.sha
 	@{ if cmp -s $< $(LAYOUT)/5_route.def; then echo "ECO DEF is the routed DEF"; \
 		else $(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt; fi \
 		&& count=$$(grep -c '^violation type' $(LAYOUT)/reports/5_1_eco_drc.rpt); \
@@ -280,14 +290,14 @@ $(LAYOUT)/5_1_checks.log: $(LAYOUT)/5_1_eco.def $(LAYOUT)/reports/5_1_eco_drc.rp
 # The merge runs in KLayout from the final DEF, and the picture in OpenROAD, since the
 # router's database is its own.
 KLAYOUT ?= klayout
-$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def $(LAYOUT)/6_gds.sha
 	@mkdir -p $(LAYOUT_LOGS)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@.new \
 		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(LAYOUT_LOGS)/6_gds.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_LOGS)/6_gds.log >&2; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $(LAYOUT_LOGS)/6_gds.log
-$(LAYOUT)/reports/final.png: $(LAYOUT)/final.def flow/picture.tcl flow/kit.tcl
+$(LAYOUT)/reports/final.png: $(LAYOUT)/final.def $(LAYOUT)/6_picture.sha
 	@mkdir -p $(@D)
 	PICTURE=$@ PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1 \

@@ -1,5 +1,6 @@
 set stage_input 3_5_place.odb
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] steps.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,14 +18,7 @@ report_wns -digits 1
 report_tns -digits 1
 
 set summary [open $reports/3_timing.rpt w]
-foreach corner {slow fast} {
-  set worst [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
-  set hold [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
-  puts $summary [format "%-5s setup worst slack %8.1f ps, hold worst slack %8.1f ps" $corner \
-    [get_property $worst slack] [get_property $hold slack]]
-}
-puts $summary [format "wns %s tns %s (setup, all corners)" \
-  [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+write_slack_summary $summary
 
 # Logic depth counts the cells that a path passes, the launching register left out.
 puts $summary "\nTen worst setup paths at the slow corner"

@@ -1,6 +1,7 @@
 set stage_input 4_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] steps.tcl]
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7 and clocks on M4 to M7, since M8 and M9 carry the supply.
@@ -30,16 +31,8 @@ report_worst_slack -min -digits 1
 # The kit's LEF states no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports/5_antenna.rpt
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -verbose 1
-
-# FILL
-# Plain fillers only, since decap cells can break spacing to wires laid before them. Each
-# flavour has its own, which go beside cells of that flavour.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
+# DETAILED ROUTE AND FILL
+route_and_fill $reports/5_route_drc.rpt
 
 # The DEF and the netlist are written before any extraction.
 write_db $results/5_route.odb
