@@ -291,11 +291,32 @@ packet. A refused start and an acquisition with C = 1 leave every bank
 unclocked. The count of clock edges per offset in the table equals the
 count of accesses.
 
+Each lane clocks its pipeline through its own window clock gate, opened by
+the synchronized reset, by the lane's load and by the work still in the
+lane. The load of an offset opens the gate for 203 edges: the load edge, 191
+more while the other slots are selected, and 11 that carry the last slot
+through the ten later stages and out of the insert stage. An offset loaded
+within that span joins the same burst. The last bin of window offset 127 of
+the last pass adds one edge, at which the lane's done falls. With the
+offsets of an acquisition loaded at cycles t(1) to t(N), N = 128 C, a lane's
+window clock therefore has
+
+    E = sum of min(t(i+1) - t(i), 203) over i = 1 to N - 1, plus 204
+
+edges from the start packet to the first result word. Offsets loaded every
+192 cycles, as at both the throttled and the nominal input rate, give the
+fewest, 192 N + 12 (24,588 for C = 1 and 49,164 for C = 2). Lane L is loaded
+L cycles after lane 0, so outside reset its window clock has an edge exactly
+when lane 0's had one L cycles before, and every lane has the same count.
+The window clock has an edge in every cycle of the synchronized reset, none
+while the engine is idle (as for the banks), and none after a refused start.
+
 A lane's slot counter takes the roots 0, 1 and 2 in turn and never reaches
 3. The partial select and the bin select read a root of 3 as root 2, so a
 fault in the counter would pass unseen into the results. The RTL therefore
-asserts in simulation that every valid slot holds a root below 3, and every
-bench run checks it. Synthesis leaves the assertion out.
+asserts in simulation that every valid slot holds a root below 3 from the
+first reset on, and every bench run checks it. Synthesis leaves the
+assertion out.
 
 Reset
 -----

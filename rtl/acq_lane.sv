@@ -126,9 +126,17 @@ module acq_lane #(
 
 `ifndef SYNTHESIS
   // Roots run from 0 to 2. The partial select and the bin select read a root
-  // of 3 as root 2, so the slot sequence must never reach it.
+  // of 3 as root 2, so the slot sequence must never reach it. Until the first
+  // reset the stages hold whatever state power-up left, so the check starts
+  // after it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge window_clk) begin
-    if (!rst && stage_valid[SELECT])
+    if (reset_seen && !rst && stage_valid[SELECT])
       assert (stage_slot[SELECT].root != 2'd3)
         else $error("lane %0d: slot root 3", LANE);
   end

@@ -57,6 +57,42 @@ netlist from a start of all ones, and workload, marker_and_grid,
 reset_mid_traffic and random_start (seed 1) on the synthesized one. The
 sign-off's own gate-level check was not run.
 
+The survivor above changes only lane 0's window clock. Without the done
+pulse its gate closes one cycle early at the end of the window, and the
+edge at which done would fall is lost. The bench then gained its window
+clock checks (testbench notes, Window clocks), which read an edge record
+kept by our clock gate model. The sign-off's simulations take the kit's
+gate, which keeps no record, so the checks are compiled only in our own
+build of the RTL, ``make window-clocks`` (the twelve runs of
+tb/plusargs.txt, in two states as the sign-off builds the bench), which CI
+and ``make signoff`` run. On the true RTL::
+
+    window-clocks: pass +test=workload: window clocks: 3 lanes, 3 gates with clones, 1 acquisitions with edges, 147492 edges, 96 reset edges
+    window-clocks: pass +test=saturation: window clocks: 3 lanes, 3 gates with clones, 1 acquisitions with edges, 2359332 edges, 96 reset edges
+    window-clocks: 12 runs, 0 failed, 58 s
+
+On a copy of the RTL with lane 0's final-bin flag held at 0, every one of
+the twelve runs fails, for example::
+
+    lane 1's window clock has an edge at cycle 27311, and lane 0's had none at cycle 27310
+    window-clocks: 12 runs, 12 failed, 28 s
+
+A trial that had the sign-off simulate the kit's gate from our model (a
+``[sim]`` entry in its configuration) caught the mutant in the sign-off's
+own mutants check too (control 20 of 20). We did not keep it, since the
+sign-off's simulation models are meant for the project's own cells, and a
+kit cell simulated from our model would hide a fault in that model. The
+sign-off's mutants check therefore still reports the mutant as a survivor
+(control 19 of 20, above the bar of 70%).
+
+The first build of ``make window-clocks`` also failed random_start of seed
+2: the in-range assertion of the lanes' slot root (specification, Bank
+accesses and clocks) fired in the second cycle, before the synchronized
+reset had reached the lanes, on a slot that power-up had left. The
+sign-off's build, whose random start differs, had not shown it. The
+assertion now holds from the first reset on; the design logic is
+unchanged. All twelve runs then passed.
+
 ==================================================  ========================================================
 mutant                                              verdict
 ==================================================  ========================================================
@@ -68,12 +104,11 @@ best list, tag constant inverted, lane 1            caught by refused_starts (fr
 lane 1, bit 0 of the slot in the read request       caught by the five runs with two or more passes (first by
                                                     workload): lane 1, bank 0 reads address 0 again where
                                                     address 1 is due
-lane 0, ``store_offset == 127`` stuck at 0          survives: control watches only the last lane's done, and
-                                                    the flag otherwise holds lane 0's own clock gate open one
-                                                    cycle longer. No port or bank pin can show it, and the
-                                                    bench reaches nothing else. A trace of lane 0 over the
-                                                    end of the workload run differs only in the unused done
-                                                    output; this is a single trace, not a proof
+lane 0, ``store_offset == 127`` stuck at 0          survives the sign-off's bench, since control watches only
+                                                    the last lane's done and no port or bank pin shows the
+                                                    flag. Caught by every run of ``make window-clocks``: lane
+                                                    0's window clock lacks the last edge of the window, one
+                                                    cycle before lane 1's
 partials, reset value of ``load`` inverted          caught by every run: the load left by the reset reads
                                                     lane 0, bank 0 at cycle 23 while the engine is idle
 ==================================================  ========================================================

@@ -409,6 +409,9 @@ module acq_engine_tb;
       $display("acquisition %0d of %s: %0d reads and %0d writes at each bank", acquisition, case_name, reads[0], writes[0]);
       accessed_runs++;
     end
+`ifdef WINDOW_CLOCKS
+    close_window(acquisition == 0);
+`endif
     bank_reads  += longint'(reads[0]) * BANKS;
     bank_writes += longint'(writes[0]) * BANKS;
     acquisition++;
@@ -416,6 +419,15 @@ module acq_engine_tb;
   endtask
 
   always @(negedge clk) begin
+`ifdef WINDOW_CLOCKS
+    if (!window_found)
+      find_window_gates();
+    if (window_found && activity_armed)
+      take_window_edges();
+    foreach (asap7_clock_gate_record::clocked[g])
+      asap7_clock_gate_record::clocked[g] = 1'b0;
+`endif
+
     for (int b = 0; b < BANKS && b < fakeram7_256x256_record::instances; b++) begin
       if (fakeram7_256x256_record::clocked[b] && activity_armed)
         take_edge(b);
@@ -425,6 +437,9 @@ module acq_engine_tb;
     if (checking && model_reset) begin
       if (reset_cycles == 0) begin
         clear_counts();
+`ifdef WINDOW_CLOCKS
+        clear_window_counts();
+`endif
         foreach (reset_edges[b])
           reset_edges[b] = 0;
         activity_open = 1'b0;
@@ -460,7 +475,172 @@ module acq_engine_tb;
     else
       $display("bank activity: %0d banks, %0d acquisitions with accesses, %0d reads, %0d writes, %0d reset edges",
                BANKS, accessed_runs, bank_reads, bank_writes, bank_resets);
+`ifdef WINDOW_CLOCKS
+    if (!window_found)
+      fail($sformatf("no window clock gate is found for some lane (%0d, %0d and %0d gates in lanes 0 to 2)",
+                     window_clones[0], window_clones[1], window_clones[2]));
+    else
+      $display("window clocks: %0d lanes, %0d gates with clones, %0d acquisitions with edges, %0d edges, %0d reset edges",
+               LANES, window_gate.size(), window_runs, window_total, window_resets);
+`endif
   endtask
+
+  // WINDOW CLOCKS
+  // The check reads the edges that our clock gate model records, so it is
+  // compiled only with WINDOW_CLOCKS, in our own simulation of the RTL. The
+  // sign-off's bench and gate-level runs take the kit's gate, which records
+  // nothing. A lane's window gate is found by its instance name, and every
+  // copy of it must have the same edges.
+  //
+  // One offset opens the gate for 203 edges: the load, the other 191 slots,
+  // and 11 edges that carry the last slot out of the insert stage. Offsets
+  // that follow within that span join one burst, and the window's last bin
+  // adds the edge at which done falls. Lane L runs L cycles behind lane 0,
+  // so outside reset its edges are lane 0's, L cycles later. While the
+  // synchronized reset acts, every window clock has one edge a cycle, and
+  // while the engine is idle none.
+`ifdef WINDOW_CLOCKS
+  localparam int LANES         = 3;
+  localparam int OFFSET_CYCLES = 192;
+  localparam int OFFSET_EDGES  = 203;
+  localparam int PASS_OFFSETS  = 128;
+
+  bit     window_found   = 1'b0;
+  int     window_gate    [$];           // record index of each gate and clone
+  int     window_lane    [$];
+  int     window_clones  [LANES];
+  bit     lane_edge      [LANES];
+  bit     lead_edge      [LANES];       // lane 0, 0 to LANES - 1 cycles ago
+  bit     lead_reset     [LANES];
+  int     burst          [LANES];
+  longint window_edges   [LANES];       // since the start packet
+  longint window_total   = 0;
+  longint window_resets  = 0;
+  int     window_runs    = 0;
+
+  // A name holds g_lane[L] and u_window_gate, with dots, slashes or escapes
+  // between them, and a clone adds a suffix.
+  function automatic int lane_of(string name);
+    for (int i = 0; i + 7 < name.len(); i++)
+      if (name.substr(i, i + 6) == "g_lane[") begin
+        for (int j = i + 8; j + 12 < name.len(); j++)
+          if (name.substr(j, j + 12) == "u_window_gate")
+            return name.getc(i + 7) - "0";
+        return -1;
+      end
+    return -1;
+  endfunction
+
+  task automatic find_window_gates();
+    int lane;
+    window_gate.delete();
+    window_lane.delete();
+    window_clones = '{default: 0};
+    for (int g = 0; g < asap7_clock_gate_record::names.size(); g++) begin
+      lane = lane_of(asap7_clock_gate_record::names[g]);
+      if (lane >= 0 && lane < LANES) begin
+        window_gate.push_back(g);
+        window_lane.push_back(lane);
+        window_clones[lane]++;
+      end
+    end
+    window_found = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      window_found &= window_clones[l] > 0;
+  endtask
+
+  task automatic clear_window_counts();
+    for (int l = 0; l < LANES; l++)
+      window_edges[l] = 0;
+  endtask
+
+  task automatic take_window_edges();
+    int clocked [LANES];
+    clocked = '{default: 0};
+    foreach (window_gate[c])
+      clocked[window_lane[c]] += int'(asap7_clock_gate_record::clocked[window_gate[c]]);
+    for (int l = 0; l < LANES; l++) begin
+      if (clocked[l] != 0 && clocked[l] != window_clones[l])
+        fail($sformatf("%0d of the %0d clones of lane %0d's window gate are clocked at cycle %0d",
+                       clocked[l], window_clones[l], l, activity_cycle));
+      lane_edge[l] = clocked[l] != 0;
+    end
+
+    for (int k = LANES - 1; k > 0; k--) begin
+      lead_edge[k]  = lead_edge[k-1];
+      lead_reset[k] = lead_reset[k-1];
+    end
+    lead_edge[0]  = lane_edge[0];
+    lead_reset[0] = activity_reset;
+
+    for (int l = 0; l < LANES; l++) begin
+      if (activity_reset) begin
+        if (!lane_edge[l])
+          fail($sformatf("lane %0d's window clock has no edge at cycle %0d in reset", l, activity_cycle));
+        window_resets++;
+        burst[l] = 0;
+        continue;
+      end
+      if (lane_edge[l] && activity_idle)
+        fail($sformatf("lane %0d's window clock has an edge at cycle %0d while the engine is idle", l, activity_cycle));
+      if (l > 0 && !lead_reset[l] && lane_edge[l] && !lead_edge[l])
+        fail($sformatf("lane %0d's window clock has an edge at cycle %0d, and lane 0's had none at cycle %0d",
+                       l, activity_cycle, activity_cycle - l));
+      else if (l > 0 && !lead_reset[l] && !lane_edge[l] && lead_edge[l])
+        fail($sformatf("lane %0d's window clock has no edge at cycle %0d, and lane 0's had one at cycle %0d",
+                       l, activity_cycle, activity_cycle - l));
+      if (lane_edge[l]) begin
+        window_edges[l]++;
+        burst[l]++;
+      end else if (burst[l] > 0) begin
+        if (burst[l] < OFFSET_EDGES)
+          fail($sformatf("lane %0d's window clock stops at cycle %0d after %0d edges, fewer than one offset's %0d",
+                         l, activity_cycle, burst[l], OFFSET_EDGES));
+        burst[l] = 0;
+      end
+    end
+  endtask
+
+  // Offsets loaded back to back give the fewest edges, and offsets apart
+  // from one another the most. Both counts include the edge at which done
+  // falls.
+  function automatic longint fewest_edges(longint offsets);
+    return OFFSET_CYCLES * (offsets - 1) + OFFSET_EDGES + 1;
+  endfunction
+
+  task automatic close_window(bit first_known);
+    longint offsets;
+    longint fewest;
+    longint most;
+    if (!window_found) begin
+      fail($sformatf("acquisition %0d of %s: no window clock gate is found for some lane (%0d, %0d and %0d gates in lanes 0 to 2)",
+                     acquisition, case_name, window_clones[0], window_clones[1], window_clones[2]));
+      return;
+    end
+    for (int l = 1; l < LANES; l++)
+      if (window_edges[l] != window_edges[0])
+        fail($sformatf("acquisition %0d of %s: lane %0d's window clock has %0d edges, lane 0's %0d",
+                       acquisition, case_name, l, window_edges[l], window_edges[0]));
+    offsets = longint'(PASS_OFFSETS) * schedule_pass_count;
+    fewest  = fewest_edges(offsets);
+    most    = OFFSET_EDGES * offsets + 1;
+    if (first_known && expected[0][63] && window_edges[0] != 0)
+      fail($sformatf("acquisition 0 of %s: %0d window clock edges for a refused start",
+                     case_name, window_edges[0]));
+    else if (first_known && !expected[0][63] && (window_edges[0] < fewest || window_edges[0] > most))
+      fail($sformatf("acquisition 0 of %s: %0d window clock edges, outside %0d to %0d for C = %0d",
+                     case_name, window_edges[0], fewest, most, schedule_pass_count));
+    else if (window_edges[0] != 0 && window_edges[0] < fewest_edges(PASS_OFFSETS))
+      fail($sformatf("acquisition %0d of %s: %0d window clock edges, fewer than one pass gives",
+                     acquisition, case_name, window_edges[0]));
+    if (window_edges[0] > 0) begin
+      $display("acquisition %0d of %s: %0d window clock edges in each lane", acquisition, case_name, window_edges[0]);
+      window_runs++;
+    end
+    window_total += window_edges[0] * LANES;
+    clear_window_counts();
+  endtask
+`endif
 
   // CASE FILES
   task automatic require_file(string path);
