@@ -7,7 +7,7 @@ SIM_OPTIONS = --seed 1 --threads $(THREADS) --build-threads $(THREADS)
 SRAM_MODELS := sim/fakeram7_256x256.v sim/fakeram7_64x256.v
 PYTHON ?= python3
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state window-clocks
 
 # $(1): log, $(2): line of success, $(3): the simulator's arguments
 define run_sim
@@ -72,3 +72,32 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh $(THRESHOLD_MODELS)
 	$(call run_sim,$(SCAN_DIR)/sim.log,scan shift passed,\
 		+incdir+$(SCAN_DIR) $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v $(THRESHOLD_MODELS) \
 		$(SRAM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb -nospecify)
+
+# WINDOW CLOCKS
+# The testbench's runs, compiled with WINDOW_CLOCKS in two states as the sign-off compiles
+# them, with our clock gate model, whose edge record the window clock check reads. A run
+# passes only with its exit status 0, the bench's line of success and the check's summary.
+# WINDOW_FILES can name the file list of another copy of the RTL.
+WINDOW_FILES ?= rtl/files.f
+WINDOW_DIR := $(SIM_DIR)/window
+
+window-clocks:
+	@rm -rf $(WINDOW_DIR)
+	@mkdir -p $(WINDOW_DIR)
+	@$(SIM) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DWINDOW_CLOCKS \
+		--x-initial unique --x-assign unique --top-module acq_engine_tb -Itb --Mdir $(WINDOW_DIR)/obj \
+		-j $(THREADS) -o bench -f $(WINDOW_FILES) $(SRAM_MODELS) sim/asap7_clock_gate.v tb/acq_engine_tb.sv \
+		> $(WINDOW_DIR)/build.log 2>&1 || { tail -n 30 $(WINDOW_DIR)/build.log >&2; exit 1; }
+	@start=$$(date +%s); failed=0; run=0; \
+	while read -r line; do \
+		[ -n "$$line" ] || continue; run=$$((run + 1)); log=$(WINDOW_DIR)/run$$run.log; \
+		timeout $(SIM_TIMEOUT) $(WINDOW_DIR)/obj/bench $$line > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^window clocks:' $$log; then \
+			echo "window-clocks: pass $$line: $$(grep '^window clocks:' $$log)"; \
+		else \
+			failed=$$((failed + 1)); echo "window-clocks: FAIL $$line (exit $$status), see $$log" >&2; \
+			grep -m 3 -i 'error' $$log >&2; \
+		fi; \
+	done < tb/plusargs.txt; \
+	echo "window-clocks: $$run runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$run -gt 0 ] && [ $$failed -eq 0 ]
