@@ -69,6 +69,6 @@ signoff: final
 
 # make final already holds the routed layout to the slice placement and the clock
 # tree over every clock pin, at each corner and mode.
-own-checks: final four-state scan-shift
+own-checks: final four-state scan-shift window-clocks
 	python3 scripts/check_vt_mix.py $(FINAL_DEF)
 	python3 scripts/check_final_slack.py $(BUILD)/layout/reports/6_timing.rpt
