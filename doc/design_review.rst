@@ -102,8 +102,8 @@ Closure review
 
 A read of the signed-off project (documents, flow scripts, constraints and
 run records; no flow was run for it) found the faults below. The first
-whole sign-off that includes these fixes has not been run yet, so rows that
-name it stay open.
+whole sign-off that includes these fixes is run r13. Rows C7 to C10 came
+from the runs of that stop.
 
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
@@ -113,9 +113,9 @@ C1    serious   the floorplan sized the core from   die, core, lane pitch, macro
                 cell area would have grown the die  stage stopped above 62% planned           and the frozen netlist gives
                 and moved every macro and pin       utilization, and the placement check      the same final DEF
                 without a failure                   held to the fixed figures
-C2    minor     run records gave the worst slack    a path-group report after routing (bank   make final (6_paths.rpt); the   open
-                but no paths, so nothing said       read, broadcast, accumulator, SRAM        record of the next whole
-                which part of the design limits     inputs, stream ports, scan), with the     sign-off
+C2    minor     run records gave the worst slack    a path-group report after routing (bank   make final (6_paths.rpt); run   closed
+                but no paths, so nothing said       read, broadcast, accumulator, SRAM        r13 gives the worst paths, the
+                which part of the design limits     inputs, stream ports, scan), with the     groups and the next step
                 the clock                           worst setup and hold paths
 C3    minor     the lane's partial select (a 6-bit  each root's entries are read by constant  all twelve bench runs with the  closed
                 index into 48 partials) and bin     indexes, a root of 3 still reads as root  assertion active, and the
@@ -139,4 +139,24 @@ C6    minor     the README gave the sign-off's      the README names the project
                 weakness without saying what the    netlist at every output and SRAM pin,
                 project's own proofs cover          and that netlist against the layout's
                                                     register by register
+C7    minor     lane 0's final-bin flag stuck at 0  the specification states each lane's      make window-clocks, twelve      closed
+                only shortened lane 0's window      window clock edges; the bench, built      runs, fail on the mutant and
+                clock, which no port or bank pin    with our clock gate model, checks them    pass on the RTL; CI and make
+                shows, so the mutant survived                                                 signoff run them
+C8    minor     the in-range root assertion fired   the assertion holds from the first        make window-clocks, random      closed
+                in a random-start run before the    reset on (simulation only, the same       start of seed 2
+                synchronized reset reached the      synthesized netlist)
+                lanes, on a slot left by power-up
+C9    minor     the hand-off read-back timed the    scan_en is held at the scan flops, and    make handoff on the r13         closed
+                shift mode with scan_en held at     the gates' SE pins are not timed, in the  layout: the four shift figures
+                the port, where OpenSTA passes no   read-back only                            equal the sign-off's
+                clock through a gate whose SE is
+                1, so gated registers went untimed
+C10   minor     the Liberty models ask up to 6.9    none yet: the model is the router's, and  make handoff on the r13         open
+                ps more setup and 15.4 ps more      agrees with the router's own flat timing  layout: read-back fails on
+                hold than OpenSTA's flat paths at   within 0.4 ps; OpenSTA's own model        these 15 arcs
+                14 input ports at SS (in_data[5],   writer differed by up to 59 ps
+                in_data[36] to [47], in_valid),
+                and 7.9 ps more hold at FF on
+                in_data[5]
 ====  ========  ==================================  ========================================  ==============================  ======

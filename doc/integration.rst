@@ -5,9 +5,9 @@ Cell acquisition engine: chip integration
 one clock (``clk``, 1474.56 MHz), one supply pair (VDD and VSS at 0.7 V) and
 151 signal pins on its west, south and east edges. The ports and their
 protocols are in the interface description. Every figure below comes from
-the signed-off layout of run r08 (final DEF SHA-256 c56edf474dae), either
-from the sign-off of that run or from our own checks in the same make,
-unless its row names another source.
+the layout of run r13 (final DEF SHA-256 5ac9d539fca4), release 1.0, either
+from its whole sign-off, which passed, or from our own checks in the same
+make, unless its row names another source.
 
 Outline
 -------
@@ -77,39 +77,39 @@ Clock
 and reaches every register and SRAM clock pin through clock gates. The
 block's own SDC times the port budgets from the mean clock arrival at its
 registers. The chip's tree should therefore reach the clk pin earlier than
-the chip's own registers on the port paths by about that mean (296.3 ps at
+the chip's own registers on the port paths by about that mean (285.7 ps at
 SS in the sign-off). The Liberty views time the ports from the clk pin, so
 they include this insertion.
 
 =====================================  ===========  ===========  ====================
-figure                                 SS           FF           source (run r08)
+figure                                 SS           FF           source (run r13)
 =====================================  ===========  ===========  ====================
-insertion, latest register             298.7 ps     198.0 ps     own clock check
-registers, earliest to latest          268.3-298.7  174.5-198.0  own clock check
-SRAM clock pins, earliest to latest    258.1-281.2  165.6-180.5  own clock check
-mean register arrival                  287.5 ps     188.3 ps     own clock check
-mean arrival for the port budgets      296.3 ps     195.5 ps     sign-off
-skew over every clock sink             40.6 ps      32.4 ps      own clock check
-skew over the registers                26.7 ps                   sign-off
-port registers from the mean           12.0 ps      9.1 ps       sign-off
-port registers from the mean           19.1 ps      13.9 ps      own clock check
+insertion, latest register             284.9 ps     197.0 ps     own clock check
+registers, earliest to latest          259.1-284.9  177.2-197.0  own clock check
+SRAM clock pins, earliest to latest    233.1-272.6  155.7-185.0  own clock check
+mean register arrival                  276.4 ps     189.5 ps     own clock check
+mean arrival for the port budgets      285.7 ps     196.9 ps     sign-off
+skew over every clock sink             51.7 ps      41.2 ps      own clock check
+skew over the registers                30.4 ps                   sign-off
+port registers from the mean           16.3 ps      13.8 ps      sign-off
+port registers from the mean           17.3 ps      12.3 ps      own clock check
 =====================================  ===========  ===========  ====================
 
 The limits are 380 ps of insertion and 60 ps of skew at every corner
 (specification, Clocking). Our clock check runs on the router's extraction,
-and the sign-off extracts the layout afresh. Their means at SS lie 8.8 ps
+and the sign-off extracts the layout afresh. Their means at SS lie 9.3 ps
 apart, and we have not traced the difference. The sign-off's mean at TT is
-230.5 ps. The FF insertion of the latest register is only in our
+227.4 ps. The FF insertion of the latest register is only in our
 own check, and the sign-off gives the FF mean. The sign-off holds the
-clock-pin slew of every register at TT to 60 ps (27.3 ps).
+clock-pin slew of every register at TT to 60 ps (24.8 ps).
 
 The SDC sets no clock transition and no source latency at the pin. The clk
 port, like every input, is driven by the model of a BUFx4_ASAP7_75t_L. Into
-the root buffer (BUFx16f_ASAP7_75t_SL) and 3.3 fF of wire, that driver gives
-a slew at the pin of 25.8 ps rising and 23.5 ps falling at SS, and 13.9 and
-13.3 ps at FF (read on the r08 layout with its extraction). The chip's clock
-driver should give no slower an edge at the pin, since a slower one adds to
-the insertion above.
+the root buffer (BUFx24_ASAP7_75t_SL) and 1.1 fF of wire, that driver gives
+a slew at the pin of 19.0 ps rising and 18.4 ps falling at SS, and 10.6 and
+10.2 ps at FF (read on the r13 layout with the hand-off SPEF). The chip's
+clock driver should give no slower an edge at the pin, since a slower one
+adds to the insertion above.
 
 Port budgets
 ------------
@@ -143,8 +143,8 @@ in_ready, out_valid and out_data come from flops, and out_valid and in_ready
 pass one AND gate with the reset (see Reset).
 
 The sign-off met these budgets in both modes at SS, TT and FF, with the
-worst output path at +86.8 ps (out_valid at SS) and the worst output hold at
-+50.9 ps (scan_out[12] at FF).
+worst output path at +80.6 ps (out_valid at SS) and the worst output hold at
++52.6 ps (scan_out[15] at FF).
 
 Reset
 -----
@@ -171,12 +171,12 @@ Every register is a scan flop on one of 16 chains, 18,826 flops in all.
 other test port. While scan_en is high, every clock gate is forced open
 through its test enable and every SRAM has its chip enable low. The block
 was shifted at 100 MHz through every chain in the scan shift check of run
-r08 (2,420 shifts), and the shift mode of the sign-off times every port at
+r13 (2,420 shifts), and the shift mode of the sign-off times every port at
 10 ns. rst_n was held high in that check.
 
 The kit's scan flop has only an inverted output, so every stage inverts,
 and a chain of odd length shifts out the complement of what was shifted in.
-Chain 8 holds both stages of the reset synchronizer. Positions are x on the
+Chain 5 holds both stages of the reset synchronizer. Positions are x on the
 south edge (M5).
 
 =====  ========  =========  ======  ========
@@ -187,10 +187,10 @@ chain  scan_in   scan_out   flops   out
 2      60.444    71.148     1,176   true
 3      81.900    92.652     1,177   inverted
 4      103.356   114.108    1,176   true
-5      124.812   135.564    1,177   inverted
+5      124.812   135.564    1,178   true
 6      146.268   157.020    1,176   true
 7      167.724   178.476    1,177   inverted
-8      199.932   210.636    1,178   true
+8      199.932   210.636    1,177   inverted
 9      221.388   232.092    1,176   true
 10     242.844   253.548    1,177   inverted
 11     264.300   275.004    1,176   true
@@ -235,19 +235,19 @@ VSS    48.6, 102.6, 156.6, 210.6, 264.6, 318.6          25, 75, 125, 175, 225   
 =====  ===============================================  ==========================  ======
 
 The specification allows a static drop of 3% on each rail, 21 mV of
-0.7 V. The sign-off of run r08 measured the block's own drop with ideal
+0.7 V. The sign-off of run r13 measured the block's own drop with ideal
 supplies at these points and the power of the workload below. What remains
 is the chip's share, from its supply to the feed points.
 
 =====  ========================  ========================  ================
 rail   block drop                worst point (x, y)        left for chip
 =====  ========================  ========================  ================
-VDD    16.5 mV (2.35%)           (161.082, 4.05)           4.5 mV (0.65%)
-VSS    12.3 mV (1.75%)           (190.35, 39.42)           8.7 mV (1.25%)
+VDD    16.1 mV (2.29%)           (155.304, 6.75)           4.9 mV (0.71%)
+VSS    12.6 mV (1.80%)           (212.598, 183.6)          8.4 mV (1.20%)
 =====  ========================  ========================  ================
 
 A static drop grows with the current. Scaled to the 160 mW that the grid
-was sized for, the VDD figure would be about 26 mV (3.7%), over the budget,
+was sized for, the VDD figure would be about 25 mV (3.6%), over the budget,
 so these shares hold at the workload's power only. A chip that feeds fewer
 points, or feeds the straps only at the block's edges, must analyse the
 drop again.
@@ -271,23 +271,24 @@ M9 carry only its supply straps (the sign-off found no net above M7).
 
 The abstract LEF obstructs M1 to M7 and the cuts V1 to V7 over the whole
 outline, M8 and V8 only over the block's 43 M8 straps (29.2% of the die),
-and nothing on M9, whose straps are the VDD and VSS pins (run r10).
+and nothing on M9, whose straps are the VDD and VSS pins (read-back on the
+r13 layout).
 
 Power
 -----
 
-The sign-off of run r08 took the power at TT from the workload test of the
-testbench (37,132 ns at 678 ps, 3,785 nJ), with activity from a simulation
+The sign-off of run r13 took the power at TT from the workload test of the
+testbench (37,414 ns at 678 ps, 3,797 nJ), with activity from a simulation
 without cell delays.
 
 ======================  ===========
 group                   power (mW)
 ======================  ===========
-sequential              33.7
+sequential              33.5
 SRAM macros             28.4
-combinational           20.1
+combinational           19.9
 clock tree              19.7
-total                   101.9
+total                   101.5
 ======================  ===========
 
 Leakage is 2.1 mW of the total at TT. The grid was sized for 160 mW
@@ -306,8 +307,9 @@ sign-off.
 file                         view                              corners      check
 ===========================  ================================  ===========  =============================================
 acq_engine.gds               layout                                         top cell and extent equal to the die; the
-                                                                            sign-off of run r08 checked the same GDS (DRC
-                                                                            with no marker beyond a stock block, LVS)
+                                                                            sign-off of run r13 checked a GDS of the same
+                                                                            DEF (DRC with no marker beyond a stock block,
+                                                                            LVS)
 acq_engine.lef               abstract                                       size, every pin (name, layer, rectangle) and
                                                                             the obstructions held to the DEF
 acq_engine_ss.lib,           timing model, written one          SS, FF      input setup and hold and clock-to-output at
@@ -316,8 +318,8 @@ acq_engine_ff.lib            corner a run from an SDC                       each
 acq_engine.v                 netlist with fill and tap cells                instances equal to the DEF's, master by
                                                                             master (connections not compared)
 acq_engine_sim.v             netlist without fill and taps                  with the SPEF and SDC, gives the sign-off's
-                                                                            worst setup slack at SS (+26.5 ps) and worst
-                                                                            hold slack at FF (+5.0 ps), within 2 ps
+                                                                            worst setup and hold slack at SS and FF in
+                                                                            both modes, within 2 ps
 acq_engine.spef              parasitics                         SS, FF      the same timing read
 acq_engine_func.sdc,         constraints at the boundary:       SS, FF      the same timing read
 acq_engine_shift.sdc         clock, port delays and loads
@@ -329,6 +331,60 @@ driver's model would otherwise count into every arc of the view, and the
 chip adds its own driver. The GDS holds the 15 SRAMs as empty cells
 (fakeram7_256x256 and fakeram7_64x256), as the kit has no layout for them,
 so the chip's merge must supply theirs.
+
+The views of the r13 layout were read back against the release sign-off of
+run r13.
+The abstract matched the DEF in size and in all 153 pins (441 shapes), the
+full netlist held the DEF's 1,166,307 instances, and the GDS had one top cell
+with the die's extent. That GDS differs from the one the sign-off checked
+only in its time stamps. The worst slack of the netlist, SPEF and boundary
+SDC agreed with the sign-off within 0.05 ps:
+
+=====  ======  =====  ==============  ==============
+mode   corner  check  read-back (ps)  sign-off (ps)
+=====  ======  =====  ==============  ==============
+func   SS      setup  +20.270         +20.270
+func   SS      hold   +18.438         +18.438
+func   FF      setup  +169.812        +169.764
+func   FF      hold   +6.877          +6.877
+shift  SS      setup  +577.104        +577.104
+shift  SS      hold   +18.438         +18.438
+shift  FF      setup  +625.619        +625.619
+shift  FF      hold   +6.877          +6.877
+=====  ======  =====  ==============  ==============
+
+Note that OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1. The shift SDC holds scan_en at the port, which leaves
+every gated register untimed, so the read-back holds scan_en at 1 on the
+18,826 scan flops instead and leaves the test enables of the 1,078 clock
+gates out of timing. A chip that times the shift mode in OpenSTA should do
+the same.
+
+The read-back fails on the timing models. Each model was read through an
+instance in a wrapper with every port delay at zero and compared with the
+flat paths of the same port in OpenSTA. A positive figure below is a model
+that asks for more setup or hold than the flat paths. Every arc not in the
+table agrees within 0.9 ps at SS and 0.5 ps at FF.
+
+===========================  =====  ================  ================
+ports                        arc    SS, model - flat  FF, model - flat
+===========================  =====  ================  ================
+in_data[36] to in_data[47]   setup  +6.8 to +7.0 ps   +4.6 to +4.8 ps
+in_data[37] to in_data[46]   hold   +4.5 to +11.6 ps  +0.8 ps or less
+in_data[5]                   hold   +15.4 ps          +7.9 ps
+in_valid                     hold   +5.7 ps           +2.5 ps
+===========================  =====  ================  ================
+
+The tolerance is 5 ps, so 14 ports fail at SS (in_data[36] to in_data[47],
+in_data[5] and in_valid) and in_data[5] fails at FF. The models are written
+by the router's timer, whose own flat timing of these ports agrees with the
+models within 0.4 ps. OpenSTA, which the sign-off uses, times the same paths
+faster. They run through the ingress's header decode, over an OR5 gate and a
+long rebuffered net, and none of OpenSTA's delay calculators gave the
+router's figure. The models are therefore pessimistic on these ports. A chip
+timed with them is safe there, but it loses up to 7 ps of setup margin and
+15 ps of hold margin on them. OpenSTA's own write_timing_model was tried as
+well and differed from the flat paths by up to 59 ps, so it was not used.
 
 Estimates
 ---------

@@ -79,7 +79,19 @@ What was not checked:
   a violation of those limits.
 * The router's pin access fault on untouched nets (DRT-1231), which other
   flows met in an ECO, did not occur, and the stage has no fallback for it.
-* The ECO stage does not fail when violations remain after it. The final
-  slack check is the gate.
+* The ECO stage did not fail when violations remained after it (until
+  commit 476e27d, below).
 * The repaired databases were not signed off, nor was their netlist
   checked for equivalence.
+
+Since commit 476e27d the stage ends with an error when setup, hold, slew or
+capacitance violations remain after its repair, and make then removes its
+database. On the routed database of the r12 layout timed at a 640 ps period
+(a scratch copy of the functional constraints), the stage resized 29 cells,
+took setup at SS from -23.3 ps (26 failing ends) to -10.6 ps (16), and
+stopped::
+
+    Error: eco.tcl, 247 ECO: 16 setup, hold, slew or capacitance violations remain, see 5_1_eco.rpt
+
+The same stage at the real period changes nothing on that database, and
+the final DEF is the one that the stage gave before the change.
