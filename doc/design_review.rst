@@ -152,9 +152,9 @@ C9    minor     the hand-off read-back timed the    scan_en is held at the scan 
                 the port, where OpenSTA passes no   read-back only                            equal the sign-off's
                 clock through a gate whose SE is
                 1, so gated registers went untimed
-C10   minor     the Liberty models ask up to 6.9    none yet: the model is the router's, and  make handoff on the r13         open
+C10   minor     the Liberty models ask up to 7.0    none yet: the model is the router's, and  make handoff on the r13         open
                 ps more setup and 15.4 ps more      agrees with the router's own flat timing  layout: read-back fails on
-                hold than OpenSTA's flat paths at   within 0.4 ps; OpenSTA's own model        these 15 arcs
+                hold than OpenSTA's flat paths at   within 0.4 ps; OpenSTA's own model        these 24 arcs
                 14 input ports at SS (in_data[5],   writer differed by up to 59 ps
                 in_data[36] to [47], in_valid),
                 and 7.9 ps more hold at FF on
