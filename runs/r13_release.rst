@@ -36,9 +36,17 @@ window clock runs::
 The figures of the two runs are the same, line and branch coverage aside
 (99.497% and 99.499% of lines, since the bench grew between them).
 
+Last, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` and then ``make
+handoff THREADS=8`` on one clean clone of commit bf36b9d, the release
+candidate (only the read-back script and documents changed since 1fd348d):
+the same final DEF, SIGNOFF PASS with 29 checks and the record passing, our
+own checks passing (window clock runs 12 of 12), 73 minutes; then every view
+built and the read-back failed on the same 24 model arcs as below, its eight
+slack figures again within 0.05 ps of the sign-off's.
+
 CI (``.ci/run`` with an empty HOME) passed all 10 steps on a clean clone of
-commit 1fd348d in about 21 minutes. The four clones built the same final
-DEF, and the same slice map:
+commit 1fd348d in about 21 minutes, and again on commit 148b3a9. The clones
+built the same final DEF, and the same slice map:
 
 ==============================  ==========================================================================
 clone                           slice map SHA-256
@@ -47,6 +55,8 @@ d255eae (first run)             9a68e5f9372753a55362365d6fd278b77d372d4c26791f2f
 1fd348d (release run)           9a68e5f9372753a55362365d6fd278b77d372d4c26791f2f7818c0f277e83b83
 1fd348d (CI)                    9a68e5f9372753a55362365d6fd278b77d372d4c26791f2f7818c0f277e83b83
 82c7079 (hand-off)              9a68e5f9372753a55362365d6fd278b77d372d4c26791f2f7818c0f277e83b83
+148b3a9 (CI)                    9a68e5f9372753a55362365d6fd278b77d372d4c26791f2f7818c0f277e83b83
+bf36b9d (release candidate)     9a68e5f9372753a55362365d6fd278b77d372d4c26791f2f7818c0f277e83b83
 ==============================  ==========================================================================
 
 Figures
