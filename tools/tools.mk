@@ -23,5 +23,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 ECO_SETUP_OPTIONS = -skip_cell_moves
 ECO_HOLD_OPTIONS = -skip_cell_moves -hold_missed_only
 
+# HAND-OFF MODELS
+# Sourced by the model step of flow/views.tcl before the timing model is written: it has
+# laypnr time the inputs of a gate one by one, as the sign-off does (see model_timing.tcl).
+MODEL_HOOK = tools/model_timing.tcl
+
 include tools/sim.mk
 include tools/equiv.mk
