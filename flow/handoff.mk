@@ -9,7 +9,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/acq_engine,.gds .lef _ss.lib _ff.lib .v _
 # STAMPS
 # The views are stamped on the final stage and their scripts, and the read-back on the
 # views' stamp, its scripts and the sign-off report.
-$(HANDOFF)/views.sha: STAMP_FILES = $(LAYOUT)/6_final.sha flow/views.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF)/views.sha: STAMP_FILES = $(LAYOUT)/6_final.sha flow/views.tcl flow/kit.tcl $(MODEL_HOOK) $(FUNC_SDC) \
+  $(SHIFT_SDC)
 $(HANDOFF)/views.sha: STAMP_WORDS =
 $(HANDOFF)/readback.sha: STAMP_FILES = $(HANDOFF)/views.sha $(SIGNOFF_REPORT) scripts/check_handoff.py \
   scripts/handoff_timing.tcl scripts/handoff_layout.tcl flow/kit.tcl
@@ -46,7 +47,7 @@ $(HANDOFF)/acq_engine.v $(HANDOFF)/acq_engine_sim.v &: $(LAYOUT)/6_final.odb $(H
 
 # TIMING MODELS
 # The models are written from the functional constraints without their set_driving_cell
-# lines. The abstract comes with the SS model.
+# lines, with the router's timer set by MODEL_HOOK. The abstract comes with the SS model.
 MODEL_SDC = $(HANDOFF_LOGS)/model_func.sdc
 $(MODEL_SDC): $(FUNC_SDC) $(HANDOFF)/views.sha
 	@mkdir -p $(@D)
@@ -55,6 +56,7 @@ $(HANDOFF)/acq_engine_ss.lib: export VIEW_CORNER = SS
 $(HANDOFF)/acq_engine_ff.lib: export VIEW_CORNER = FF
 $(HANDOFF)/acq_engine_%.lib: export VIEW_STEP = model
 $(HANDOFF)/acq_engine_%.lib: export VIEW_SDC = $(MODEL_SDC)
+$(HANDOFF)/acq_engine_%.lib: export VIEW_HOOK = $(abspath $(MODEL_HOOK))
 $(HANDOFF)/acq_engine_%.lib: $(LAYOUT)/6_final.odb $(HANDOFF)/acq_engine.spef $(MODEL_SDC) $(HANDOFF)/views.sha
 	$(call run_view,model_$*)
 $(HANDOFF)/acq_engine.lef: $(HANDOFF)/acq_engine_ss.lib

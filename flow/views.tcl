@@ -36,7 +36,9 @@ if {$step eq "netlist"} {
 # TIMING MODEL, ONE CORNER
 # Each corner's model is written in a session of its own, since with both corners loaded
 # the fast model takes the slow clock-to-output. The constraints come without
-# set_driving_cell, which would count the clock port's driver into every arc.
+# set_driving_cell, which would count the clock port's driver into every arc. VIEW_HOOK
+# sets the router's timer to read the cells' arcs as the sign-off reads them, so that
+# the model's arcs agree with the sign-off's flat paths.
 if {$step eq "model"} {
   set process $::env(VIEW_CORNER)
   read_kit_liberty $platform $process
@@ -44,6 +46,7 @@ if {$step eq "model"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   read_spef $handoff/acq_engine.spef
+  source $::env(VIEW_HOOK)
 
   set name [string tolower $process]
   write_timing_model -library_name acq_engine_$name $handoff/acq_engine_$name.lib
