@@ -103,7 +103,7 @@ Closure review
 A read of the signed-off project (documents, flow scripts, constraints and
 run records; no flow was run for it) found the faults below. The first
 whole sign-off that includes these fixes is run r13. Rows C7 to C10 came
-from the runs of that stop.
+from the runs of that stop; C10 was closed in run r14.
 
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
@@ -152,11 +152,11 @@ C9    minor     the hand-off read-back timed the    scan_en is held at the scan 
                 the port, where OpenSTA passes no   read-back only                            equal the sign-off's
                 clock through a gate whose SE is
                 1, so gated registers went untimed
-C10   minor     the Liberty models ask up to 7.0    none yet: the model is the router's, and  make handoff on the r13         open
-                ps more setup and 15.4 ps more      agrees with the router's own flat timing  layout: read-back fails on
-                hold than OpenSTA's flat paths at   within 0.4 ps; OpenSTA's own model        these 24 arcs
-                14 input ports at SS (in_data[5],   writer differed by up to 59 ps
-                in_data[36] to [47], in_valid),
-                and 7.9 ps more hold at FF on
+C10   minor     the Liberty models ask up to 7.0    the router's timer counted one signal on  make handoff on the r13         closed
+                ps more setup and 15.4 ps more      several inputs of one gate (as on A2 and  layout failed on these 24
+                hold than OpenSTA's flat paths at   A3 of an AO32 gate in the header decode)  arcs; run r14 (the r13 layout,
+                14 input ports at SS (in_data[5],   as switching together, which OpenSTA      clean checkout): every arc
+                in_data[36] to [47], in_valid),     does not; the model step now times each   within 0.81 ps at SS and FF,
+                and 7.9 ps more hold at FF on       input on its own, as the sign-off does    read-back passes
                 in_data[5]
 ====  ========  ==================================  ========================================  ==============================  ======

@@ -7,7 +7,9 @@ one clock (``clk``, 1474.56 MHz), one supply pair (VDD and VSS at 0.7 V) and
 protocols are in the interface description. Every figure below comes from
 the layout of run r13 (final DEF SHA-256 5ac9d539fca4), release 1.0, either
 from its whole sign-off, which passed, or from our own checks in the same
-make, unless its row names another source.
+make, unless its row names another source. Run r14 rebuilt the same final
+DEF, passed the same sign-off with the same figures, and read the hand-off
+views back.
 
 Outline
 -------
@@ -332,8 +334,9 @@ chip adds its own driver. The GDS holds the 15 SRAMs as empty cells
 (fakeram7_256x256 and fakeram7_64x256), as the kit has no layout for them,
 so the chip's merge must supply theirs.
 
-The views of the r13 layout were read back against the release sign-off of
-run r13.
+The views of the release layout were read back in run r14 (``make
+handoff`` on a clean checkout of commit ffb41d2, after its sign-off) against
+that run's sign-off.
 The abstract matched the DEF in size and in all 153 pins (441 shapes), the
 full netlist held the DEF's 1,166,307 instances, and the GDS had one top cell
 with the die's extent. That GDS differs from the one the sign-off checked
@@ -360,31 +363,41 @@ every gated register untimed, so the read-back holds scan_en at 1 on the
 gates out of timing. A chip that times the shift mode in OpenSTA should do
 the same.
 
-The read-back fails on the timing models. Each model was read through an
-instance in a wrapper with every port delay at zero and compared with the
-flat paths of the same port in OpenSTA. A positive figure below is a model
-that asks for more setup or hold than the flat paths. Every arc not in the
-table agrees within 0.9 ps at SS and 0.5 ps at FF.
+Each timing model was read through an instance in a wrapper with every
+port delay at zero and compared with the flat paths of the same port in
+OpenSTA. Every arc agreed within 0.81 ps at SS and 0.41 ps at FF, which
+passes the 5 ps tolerance. The table gives the largest difference of each
+port group (model minus flat; a positive figure is a model that asks for
+more setup or hold, or gives a later output, than the flat paths):
 
-===========================  =====  ================  ================
-ports                        arc    SS, model - flat  FF, model - flat
-===========================  =====  ================  ================
-in_data[36] to in_data[47]   setup  +6.8 to +7.0 ps   +4.6 to +4.8 ps
-in_data[37] to in_data[46]   hold   +4.5 to +11.6 ps  +0.8 ps or less
-in_data[5]                   hold   +15.4 ps          +7.9 ps
-in_valid                     hold   +5.7 ps           +2.5 ps
-===========================  =====  ================  ================
+=========  =============  =============  =============
+ports      arc            SS             FF
+=========  =============  =============  =============
+in_data    setup, hold    +0.58, -0.23   +0.19, +0.06
+in_valid   setup, hold    -0.10, -0.06   +0.01, -0.01
+out_ready  setup, hold    +0.03, +0.09   -0.03, +0.03
+rst_n      setup          +0.03          +0.02
+scan_in    setup, hold    -0.09, +0.14   -0.07, +0.06
+in_ready   late, early    +0.28, -0.32   +0.29, -0.05
+out_data   late, early    +0.81, -0.38   +0.41, -0.29
+out_valid  late, early    +0.56, -0.06   +0.03, -0.21
+scan_out   late, early    +0.71, -0.38   +0.41, -0.20
+=========  =============  =============  =============
 
-The tolerance is 5 ps, so 14 ports fail at SS (in_data[36] to in_data[47],
-in_data[5] and in_valid) and in_data[5] fails at FF. The models are written
-by the router's timer, whose own flat timing of these ports agrees with the
-models within 0.4 ps. OpenSTA, which the sign-off uses, times the same paths
-faster. They run through the ingress's header decode, over an OR5 gate and a
-long rebuffered net, and none of OpenSTA's delay calculators gave the
-router's figure. The models are therefore pessimistic on these ports. A chip
-timed with them is safe there, but it loses up to 7 ps of setup margin and
-15 ps of hold margin on them. OpenSTA's own write_timing_model was tried as
-well and differed from the flat paths by up to 59 ps, so it was not used.
+The models are written by the router's timer, which by default counts the
+inputs of one gate that carry one signal as switching together and adds a
+stage delay for it. OpenSTA, which the sign-off uses, reads each input's arc
+on its own. Synthesis drives several inputs of one gate from one net in
+many places (for example A2 and A3 of AO32 gates in the ingress's header
+decode), so the model step times each input on its own, as the sign-off
+does. Models written with the default (release run r13) asked up to 7.0 ps
+more setup and 15.4 ps more hold than the flat paths at 14 input ports
+(in_data[5], in_data[36] to in_data[47], in_valid) and failed the read-back
+on 24 arcs. A chip whose timer counts such inputs together will find the
+block's paths somewhat slower than the sign-off did (up to 11.6 ps on the
+header decode's input paths at SS, read by the router's timer). OpenSTA's
+own write_timing_model was tried as well and differed from the flat paths
+by up to 59 ps, so it was not used.
 
 Estimates
 ---------

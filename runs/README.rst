@@ -30,4 +30,5 @@ r10_handoff_views         6db412f  hand-off       +26.5    0        +5.0       0
 r11_eco_stage             20fd3c6  ECO            +10.4    0        +5.3       -         0      87,559   -
 r12_in_range_selects      56abcea  GDS            +14.8    0        +7.0       0         0      86,805   -
 r13_release               bf36b9d  sign-off       +20.3    0        +6.9       0         0      86,805   14,074
+r14_release               ffb41d2  hand-off       +20.3    0        +6.9       0         0      86,805   14,074
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
