@@ -1,6 +1,15 @@
 include = "signoff/acq_engine.limits.toml"
 design = "design.json"
 
+# TIME-OUTS
+# The gate-level runs are the longest: the routed netlist's saturation case
+# (about 792,000 cycles of an 86,800-cell netlist) took 641 to 687 s of
+# simulator time on this machine in run r14, and 1,164 s on a slower host of
+# the same kind, whose second seed passed the 20-minute limit of one run.
+# patience = 2 doubles every time-out: 40 minutes a run, about twice the
+# slower host's longest measured run.
+patience = 2
+
 [files]
 synth = "build/synth/acq_engine.v"
 def = "build/layout/final.def"
