@@ -160,3 +160,26 @@ C10   minor     the Liberty models ask up to 7.0    the router's timer counted o
                 and 7.9 ps more hold at FF on       input on its own, as the sign-off does    read-back passes
                 in_data[5]
 ====  ========  ==================================  ========================================  ==============================  ======
+
+Change after release 1.0
+------------------------
+
+A late functional change, made after the layout was frozen. The function is
+closed by the model tests and the function checks. The row stays open until
+the layout carries the change.
+
+====  ========  ==================================  ========================================  ==============================  ======
+id    severity  failing case                        fix                                       test or run                     status
+====  ========  ==================================  ========================================  ==============================  ======
+F1    change    a detection threshold was asked     opcode 7 loads T (21 bits, 0 after        model tests of the flag; bench  open
+                for: opcode 7 sets T, and a result  reset) while idle, and the sorter sets    run reset_mid_traffic, case
+                word flags its bin when T is not 0  bit 18 of a result word when T is not 0   threshold (T between and equal
+                and the energy is at least T, with  and the energy is at least T; status      to reported energies, kept
+                the words of T = 0 unchanged        words and every other field unchanged,    over a dropped packet, above
+                                                    and the existing cases keep their words   every bin, T = 2^21 - 1 with
+                                                                                              saturated bins, cleared by
+                                                                                              reset, packet in the first
+                                                                                              cycle after reset); layout:
+                                                                                              functional ECO on the release
+                                                                                              1.0 layout, see the run record
+====  ========  ==================================  ========================================  ==============================  ======

@@ -67,6 +67,7 @@ opcode  packet            payload
 5       reference data    four samples: [31:24] first ... [7:0] fourth;
                           in each byte [7:4] is I and [3:0] is Q, signed
 6       start             ignored
+7       threshold         [20:0] detection threshold T, unsigned
 other   none              ignored when idle, dropped and counted when busy
 ======  ================  ==================================================
 
@@ -88,7 +89,8 @@ bits     field      meaning
 36:30    offset     window offset o (absolute offset w + p P + o in pass p)
 29:21    frequency  frequency index m = m0 + h, 9-bit signed
 20:19    root       0 to 2
-18       reason     refused: pass period under 128
+18       detected   1: T is not 0 and the energy is at least T (result words)
+18       reason     refused: pass period under 128 (status words)
 17       reason     refused: pass count 0
 16       reason     refused: reference load not complete
 15:0     dropped    configuration packets dropped since the start
@@ -100,6 +102,10 @@ refused flag. Either can be followed by status words that report packets
 dropped while the last word was held (specification, Busy and dropped
 packets).
 
+The detected flag compares the energy field with T. A saturated bin has the
+energy 2^21 - 1, so with T = 2^21 - 1 only saturated bins are detected. With
+T = 0, its value after reset, no word is detected.
+
 Cases where requests meet
 -------------------------
 
@@ -110,6 +116,8 @@ configuration packet while busy             dropped and counted; registers keep 
 reference load that starts during a run     the begin and data packets dropped during the run
 and ends after it                           leave the load incomplete; the next start is refused
                                             until a fresh begin and 384 data packets arrive
+threshold packet while busy                 dropped and counted; T keeps its value, and the next
+                                            acquisition is reported against it
 second start while busy                     dropped and counted; reported in the dropped field
 start while results are held by out_ready   the same: dropped and counted, and a status word
                                             with the new count follows the last result word
@@ -119,6 +127,8 @@ reset in mid-transfer                       in_ready and out_valid fall with the
                                             completes while the logic is in reset
 beat offered in the first cycle after       accepted as soon as in_ready rises; in_ready rises
 reset ends                                  on the first cycle after the synchronizer releases
+threshold packet in the first cycle after   accepted as soon as in_ready rises, like any other
+reset ends                                  beat, and T applies from the next start
 in_ready low                                only while the history still holds samples that a
                                             pending offset needs; never at the nominal rate
 ==========================================  ==================================================

@@ -89,12 +89,15 @@ SHORT_MARGIN_DATA_BEATS = 64
 # configuration packets
 MARK = 0x800
 OP_WINDOW, OP_GRID, OP_ACCUM, OP_REF_BEGIN, OP_REF_DATA, OP_START = 1, 2, 3, 4, 5, 6
+OP_THRESHOLD = 7
 
 # reset values
 RESET_W, RESET_M0, RESET_C, RESET_P = 0, -64, 1, 128
+RESET_T = 0
 
 # result word bits
 BIT_STATUS, BIT_REFUSED, BIT_SATURATED = 63, 62, 61
+BIT_DETECTED = 18           # result words; bit 18 of a status word is REASON_PERIOD
 SH_RANK, SH_ENERGY, SH_OFFSET, SH_FREQ, SH_ROOT = 58, 37, 30, 21, 19
 REASON_PERIOD = 1 << 18     # pass period under 128
 REASON_COUNT = 1 << 17      # pass count 0
@@ -154,6 +157,10 @@ def ref_data_packet(samples):
 
 def start_packet():
     return config_beat(OP_START)
+
+
+def threshold_packet(threshold):
+    return config_beat(OP_THRESHOLD, threshold & E_SAT)
 
 
 def reference_load(ref_i, ref_q):
@@ -293,12 +300,14 @@ def rank_bins(bins, n_best=BEST):
 # Result words
 # --------------------------------------------------------------------------
 
-def result_word(rank, energy, o, m, r, dropped=0):
+def result_word(rank, energy, o, m, r, dropped=0, threshold=0):
     word = ((rank & 7) << SH_RANK) | ((energy & E_SAT) << SH_ENERGY) \
         | ((o & 0x7F) << SH_OFFSET) | ((m & 0x1FF) << SH_FREQ) \
         | ((r & 3) << SH_ROOT) | (dropped & 0xFFFF)
     if energy == E_SAT:
         word |= 1 << BIT_SATURATED
+    if threshold and energy >= threshold:
+        word |= 1 << BIT_DETECTED
     return word
 
 
@@ -312,8 +321,9 @@ def status_word(dropped=0, refused=False, reasons=0):
 
 def decode_word(word):
     """Fields of a result word as a dict (for reports and tests)."""
+    status = (word >> 63) & 1
     return {
-        "status": (word >> 63) & 1,
+        "status": status,
         "refused": (word >> 62) & 1,
         "saturated": (word >> 61) & 1,
         "rank": (word >> 58) & 7,
@@ -321,6 +331,7 @@ def decode_word(word):
         "offset": (word >> 30) & 0x7F,
         "freq": sext(word >> 21, 9),
         "root": (word >> 19) & 3,
+        "detected": 0 if status else (word >> BIT_DETECTED) & 1,
         "reasons": (word >> 16) & 7,
         "dropped": word & 0xFFFF,
     }
@@ -365,6 +376,7 @@ def run_model(beats, lanes=LANES_DEFAULT, held_until=None, strict=False,
 
     # registers
     w, m0, count_c, period = RESET_W, RESET_M0, RESET_C, RESET_P
+    threshold = RESET_T
     ref_count, ref_dropped = 0, False
     ref_i = np.zeros((ROOTS, REF_LEN), dtype=np.int64)
     ref_q = np.zeros((ROOTS, REF_LEN), dtype=np.int64)
@@ -447,6 +459,8 @@ def run_model(beats, lanes=LANES_DEFAULT, held_until=None, strict=False,
         elif opcode == OP_ACCUM:
             count_c = payload & 0xFF
             period = (payload >> 16) & 0xFFFF
+        elif opcode == OP_THRESHOLD:
+            threshold = payload & E_SAT
         elif opcode == OP_REF_BEGIN:
             ref_count, ref_dropped = 0, False
         elif opcode == OP_REF_DATA:
@@ -468,7 +482,7 @@ def run_model(beats, lanes=LANES_DEFAULT, held_until=None, strict=False,
             if period < 128:
                 reasons |= REASON_PERIOD
             info = {"beat": i, "p": int(data_before[i]), "w": w, "m0": m0,
-                    "C": count_c, "P": period, "reasons": reasons}
+                    "C": count_c, "P": period, "T": threshold, "reasons": reasons}
             starts.append(info)
             if reasons:
                 pending.append(status_word(refused=True, reasons=reasons))
@@ -492,7 +506,7 @@ def run_model(beats, lanes=LANES_DEFAULT, held_until=None, strict=False,
                 end_beat = int(data_idx[t_end])
                 info["end_beat"] = end_beat
                 job_end_beat[end_beat] = [
-                    result_word(rank, e, o, m0 + h, r)
+                    result_word(rank, e, o, m0 + h, r, threshold=threshold)
                     for rank, (e, o, h, r) in enumerate(best)]
                 uncertain.append((end_beat + 1, IDLE_MARGIN_DATA_BEATS,
                                   "end of the run started at beat %d" % i))

@@ -50,6 +50,7 @@ SEED_RANDOM_START = 1006
 SEED_SATURATION = 1007
 SEED_MARKER_AND_GRID = 1008
 SEED_BACKPRESSURE = 1009
+SEED_THRESHOLD = 1010
 
 # margins in data beats
 IDLE_MARGIN = M.IDLE_MARGIN_DATA_BEATS      # 3072, after a run's last needed beat
@@ -469,9 +470,102 @@ def case_backpressure():
     return c
 
 
+# A pass adds at most 122,526 to a bin, so 18 passes is the fewest that
+# saturate one.
+THRESHOLD_COUNT = 18
+THRESHOLD_M0 = -80
+THRESHOLD_RANK = 3            # T of runs 1 and 2 is one above this rank of run 1
+THRESHOLD_AMPLITUDES = (250, 265, 537)
+
+
+def marked_pattern(rng, n=128):
+    """n values of -8 but for two runs of three 7s. A full-scale copy keeps
+    its products near the largest, so that 18 passes saturate the peak, and
+    the runs keep a copy one offset away short of saturation."""
+    out = np.full(n, -8)
+    for first in rng.choice(np.arange(0, n - 8, 8), 2, replace=False):
+        out[first:first + 3] = 7
+    return out
+
+
+def case_threshold(thresholds=None):
+    """The detection threshold T over four acquisitions.
+
+    The bench plays this case between two resets (run reset_mid_traffic), so
+    its first beat, a threshold packet, is offered as rst_n rises. T of runs 1
+    and 2 is one above rank 3 of run 1, below its rank 2, and equals rank 3
+    of run 2. A threshold packet of 2^21 - 1 dropped during run 1 leaves T as
+    it was. Run 3 has T one above its best bin. Run 4 (C = 18) has T = 2^21 - 1 and
+    three saturated bins among its eight. The case ends with T = 1, which
+    every bin of reset_after reaches, so that a T kept over the reset that
+    follows would show in those words.
+
+    The T of runs 1 to 3 depend on the energies, so the case is built once
+    with T = 0 to find them. The amplitudes of runs 2 and 3 were searched so
+    that T of run 1 is also a reported energy of run 2, and so that T of runs
+    1 and 3 together set each of bits 0 to 13. Each of these T is one above
+    a reported energy, so a threshold bit stuck at 0 flags that word. The
+    best unsaturated bin of run 4 lies within 2^14 of 2^21 - 1, which does
+    the same for bits 14 to 20. A bit stuck at 1 clears rank 3 of run 2 or,
+    from reset, flags the words of the other cases.
+
+    Margins: the dropped packet sits at half of run 1; every other packet
+    comes 3,072 data beats after the last needed beat of the run before it.
+    """
+    between, above = thresholds or (0, 0)
+    c = Case("threshold", SEED_THRESHOLD,
+             description="T = %d as the first beat (one above rank 3 of run 1, equal to "
+                         "rank 3 of run 2); T = 2^21 - 1 dropped during run 1; T = %d "
+                         "(above run 3); T = 2^21 - 1 with C = 18, P = 128, m0 = %d "
+                         "(three saturated bins); T = 1 at the end"
+                         % (between, above, THRESHOLD_M0))
+    pattern_i = marked_pattern(c.rng)
+    pattern_q = marked_pattern(c.rng)
+    ri, rq = random_refs(c.rng)
+    ri[0] = np.tile(pattern_i, 4)
+    rq[0] = np.tile(pattern_q, 4)
+    amp1, amp2, amp3 = THRESHOLD_AMPLITUDES
+
+    c.cfg(M.threshold_packet(between))
+    c.load_refs(ri, rq)
+    p, u0 = c.start()
+    c.copy(u0, 77, ri[1], rq[1], m=-30, amp=amp1)
+    c.mid_run(u0, 0.5)
+    c.cfg(M.threshold_packet(M.E_SAT))       # dropped: count 1
+    c.to_idle(u0)
+
+    p, u0 = c.start()
+    c.copy(u0, 12, ri[2], rq[2], m=14, amp=amp2)
+    c.to_idle(u0)
+
+    c.cfg(M.threshold_packet(above))
+    p, u0 = c.start()
+    c.copy(u0, 101, ri[1], rq[1], m=-55, amp=amp3)
+    c.to_idle(u0)
+
+    # the marked pattern, periodic with the pass period, at m = 0 (h = 80)
+    c.cfg(M.threshold_packet(M.E_SAT), M.accum_packet(THRESHOLD_COUNT, 128),
+          M.grid_packet(THRESHOLD_M0))
+    p, u0 = c.start()
+    periods = (THRESHOLD_COUNT * 128 + 512) // 128 + 2
+    c.copy(u0, 30, np.tile(pattern_i, periods), np.tile(pattern_q, periods), m=0,
+           amp=2047.0 / 7.0, gain1=1.0, length=periods * 128)
+    c.to_idle(u0, 0, THRESHOLD_COUNT, 128)
+
+    c.cfg(M.threshold_packet(1))
+    c.data(TAIL)
+
+    if thresholds is None:
+        _, det = M.run_model(c.build(), details=True)
+        energies = [[b[0] for b in start["best"]] for start in det["starts"]]
+        return case_threshold((energies[0][THRESHOLD_RANK] + 1, energies[2][0] + 1))
+    return c
+
+
 CASES = [case_workload, case_window_starts, case_reference_realign,
          case_refused_starts, case_reset_after, case_random_start,
-         case_saturation, case_marker_and_grid, case_backpressure]
+         case_saturation, case_marker_and_grid, case_backpressure,
+         case_threshold]
 
 
 # ---------------------------------------------------------------------------
@@ -549,6 +643,21 @@ def check_case(c, words, det):
         assert all(x["dropped"] == 1 for x in f[:8])
         assert f[8]["status"] and not f[8]["refused"] and f[8]["dropped"] == 2
         assert f[9]["refused"] and f[9]["reasons"] == 2 and f[9]["dropped"] == 0
+    elif name == "threshold":
+        assert len(words) == 32 and not any(x["status"] for x in f)
+        runs = [f[8 * k:8 * k + 8] for k in range(4)]
+        between, above = starts[0]["T"], starts[2]["T"]
+        assert starts[1]["T"] == between and starts[3]["T"] == M.E_SAT
+        assert [x["detected"] for x in runs[0]] == [1] * 3 + [0] * 5
+        assert runs[0][2]["energy"] > between == runs[0][3]["energy"] + 1
+        assert all(x["dropped"] == 1 for x in runs[0])
+        assert [x["detected"] for x in runs[1]] == [1] * 4 + [0] * 4
+        assert runs[1][3]["energy"] == between > runs[1][4]["energy"]
+        assert above == runs[2][0]["energy"] + 1 and not any(x["detected"] for x in runs[2])
+        assert [x["detected"] for x in runs[3]] == [x["saturated"] for x in runs[3]] == [1] * 3 + [0] * 5
+        assert between | above == (1 << 14) - 1
+        assert runs[3][3]["energy"] > M.E_SAT - (1 << 14)
+        assert len(set(x["offset"] for x in runs[3])) == 1
 
 
 # ---------------------------------------------------------------------------

@@ -49,6 +49,7 @@ module acq_engine #(
   logic [7:0]   grid_base;
   logic [7:0]   pass_count;
   logic [15:0]  pass_period;
+  logic [20:0]  threshold;
   logic         ref_write;
   logic [8:0]   ref_index;
   logic [31:0]  ref_samples;
@@ -74,6 +75,7 @@ module acq_engine #(
     .grid_base      (grid_base),
     .pass_count     (pass_count),
     .pass_period    (pass_period),
+    .threshold      (threshold),
     .ref_write      (ref_write),
     .ref_index      (ref_index),
     .ref_samples    (ref_samples),
@@ -282,6 +284,7 @@ module acq_engine #(
     .rst            (rst),
     .best           (best),
     .grid_base      (grid_base),
+    .threshold      (threshold),
     .merge_start    (merge_start),
     .status_request (status_request),
     .status_refused (status_refused),

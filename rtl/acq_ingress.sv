@@ -27,6 +27,7 @@ module acq_ingress (
   output logic [7:0]   grid_base,
   output logic [7:0]   pass_count,
   output logic [15:0]  pass_period,
+  output logic [20:0]  threshold,
 
   // Reference load
   output logic         ref_write,
@@ -45,6 +46,7 @@ module acq_ingress (
   localparam int OP_REF_BEGIN = 4;
   localparam int OP_REF_DATA  = 5;
   localparam int OP_START     = 6;
+  localparam int OP_THRESHOLD = 7;
 
   localparam logic [8:0] REF_PACKETS = 9'd384;
 
@@ -54,7 +56,7 @@ module acq_ingress (
   logic        beat_valid;
   logic [47:0] beat;
   logic        is_config;
-  logic [6:1]  opcode_is;                  // one-hot opcode of a configuration beat
+  logic [7:1]  opcode_is;                  // one-hot opcode of a configuration beat
 
   assign accept = in_valid & in_ready_q & ~rst;
 
@@ -70,7 +72,7 @@ module acq_ingress (
     if (accept) begin
       beat <= in_data;
       is_config <= in_data[47:36] == 12'h800;
-      for (int op = 1; op <= 6; op++)
+      for (int op = 1; op <= 7; op++)
         opcode_is[op] <= in_data[35:32] == 4'(op);
     end
   end
@@ -112,6 +114,7 @@ module acq_ingress (
       pass_period <= 16'd128;
       period_short <= 1'b0;
       count_zero <= 1'b0;
+      threshold <= 21'd0;
     end else if (config_idle) begin
       if (opcode_is[OP_WINDOW])
         window_start <= payload[15:0];
@@ -123,6 +126,8 @@ module acq_ingress (
         period_short <= payload[31:23] == 9'd0;
         count_zero <= payload[7:0] == 8'd0;
       end
+      if (opcode_is[OP_THRESHOLD])
+        threshold <= payload[20:0];
     end
   end
 

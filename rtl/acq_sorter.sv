@@ -7,6 +7,7 @@ module acq_sorter #(
 
   input  logic [LANES-1:0][287:0] best,
   input  logic [7:0]             grid_base,
+  input  logic [20:0]            threshold,
 
   // From control
   input  logic                   merge_start,
@@ -98,6 +99,30 @@ module acq_sorter #(
     pick <= pair[0] > pair[1];
   end
 
+  // DETECTION
+  // Each head is compared with the threshold in two steps, by segments of seven bits and
+  // then as a whole, and the result follows its head through the tournament. The heads
+  // hold still from PAIR until the word is loaded.
+  logic [SLOTS-1:0][2:0] segment_above;
+  logic [SLOTS-1:0][2:0] segment_equal;
+  logic [SLOTS-1:0]      head_detected;
+  logic [1:0]            pair_detected;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < SLOTS; lane++) begin
+      for (int segment = 0; segment < 3; segment++) begin
+        segment_above[lane][segment] <= head[lane][16 + 7*segment +: 7] > threshold[7*segment +: 7];
+        segment_equal[lane][segment] <= head[lane][16 + 7*segment +: 7] == threshold[7*segment +: 7];
+      end
+      head_detected[lane] <= threshold != 21'd0
+        && (segment_above[lane][2] || segment_equal[lane][2]
+            && (segment_above[lane][1] || segment_equal[lane][1]
+                && (segment_above[lane][0] || segment_equal[lane][0])));
+    end
+    pair_detected[0] <= pick_low ? head_detected[0] : head_detected[1];
+    pair_detected[1] <= pick_high ? head_detected[2] : head_detected[3];
+  end
+
   assign winner = (KEY-1)'(pick ? pair[0] : pair[1]);
   assign winner_lane = ~winner[8:7];
   assign winner_energy = winner[36:16];
@@ -156,7 +181,7 @@ module acq_sorter #(
   always_ff @(posedge clk) begin
     if (load_result) begin
       out_data <= {2'b00, &winner_energy, rank, winner_energy, ~winner[15:9], frequency,
-                   ~winner[1:0], 3'b000, dropped_count};
+                   ~winner[1:0], pick ? pair_detected[0] : pair_detected[1], 2'b00, dropped_count};
       last <= rank == 3'd7;
     end else if (load_status) begin
       out_data <= {1'b1, status_refused, 43'd0, status_reasons, dropped_count};

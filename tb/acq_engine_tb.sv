@@ -73,10 +73,12 @@ module acq_engine_tb;
     end
   endtask
 
+  // Bit 18 is the detected flag of a result word and a reason of a status word.
   function automatic string describe(logic [63:0] word);
-    return $sformatf("status %0d refused %0d saturated %0d rank %0d energy %0d offset %0d frequency %0d root %0d reasons %b dropped %0d",
+    return $sformatf("status %0d refused %0d saturated %0d rank %0d energy %0d offset %0d frequency %0d root %0d detected %0d reasons %b dropped %0d",
                      word[63], word[62], word[61], word[60:58], word[57:37], word[36:30],
-                     $signed(word[29:21]), word[20:19], word[18:16], word[15:0]);
+                     $signed(word[29:21]), word[20:19], !word[63] && word[18],
+                     word[63] ? word[18:16] : {1'b0, word[17:16]}, word[15:0]);
   endfunction
 
   function automatic string differences(logic [63:0] want, logic [63:0] got);
@@ -89,7 +91,12 @@ module acq_engine_tb;
     if (want[36:30] != got[36:30]) text = {text, $sformatf(" offset %0d/%0d", want[36:30], got[36:30])};
     if (want[29:21] != got[29:21]) text = {text, $sformatf(" frequency %0d/%0d", $signed(want[29:21]), $signed(got[29:21]))};
     if (want[20:19] != got[20:19]) text = {text, $sformatf(" root %0d/%0d", want[20:19], got[20:19])};
-    if (want[18:16] != got[18:16]) text = {text, $sformatf(" reasons %b/%b", want[18:16], got[18:16])};
+    if (want[63] || got[63]) begin
+      if (want[18:16] != got[18:16]) text = {text, $sformatf(" reasons %b/%b", want[18:16], got[18:16])};
+    end else begin
+      if (want[18] != got[18])       text = {text, $sformatf(" detected %0d/%0d", want[18], got[18])};
+      if (want[17:16] != got[17:16]) text = {text, $sformatf(" reasons %b/%b", want[17:16], got[17:16])};
+    end
     if (want[15:0] != got[15:0])   text = {text, $sformatf(" dropped %0d/%0d", want[15:0], got[15:0])};
     return text;
   endfunction
@@ -794,7 +801,7 @@ module acq_engine_tb;
   // Words 0 to HELD_WORD - 1 of the first stream are accepted and the next
   // one is held. rst_n falls while it is held and a beat is offered, and the
   // first beat of the second stream is offered as rst_n rises.
-  task automatic reset_mid_traffic();
+  task automatic reset_mid_traffic(string next);
     int waited;
     start_case("window_starts", 1'b0, READY_RANDOM);
     hold_word = HELD_WORD;
@@ -814,12 +821,20 @@ module acq_engine_tb;
     else
       $display("rst_n falls at cycle %0d with no word held and beat %0d offered", cycle, next_beat);
 
+    restart(next);
+  endtask
+
+  // RESTART
+  // rst_n is held low for the minimum, and the first beat of the next case is
+  // offered in the cycle in which rst_n rises.
+  task automatic restart(string name);
+    int waited;
     rst_n = 1'b0;
     repeat (RESET_CYCLES)
       @(posedge clk);
     @(negedge clk);
     hold_word = -1;
-    load_case("reset_after");
+    load_case(name);
     if (failed)
       return;
     rst_n          = 1'b1;
@@ -836,8 +851,8 @@ module acq_engine_tb;
       waited++;
     end
     if (next_beat == 0)
-      fail("the first beat after reset was not accepted");
-    $display("first beat after reset accepted %0d cycles after rst_n rose", waited);
+      fail($sformatf("the first beat of %s after reset was not accepted", name));
+    $display("first beat of %s accepted %0d cycles after rst_n rose", name, waited);
   endtask
 
   // BACKPRESSURE
@@ -902,8 +917,12 @@ module acq_engine_tb;
         finish_case();
       end
       "reset_mid_traffic": begin
-        reset_mid_traffic();
+        // The threshold case sits between the two resets: it begins with a
+        // threshold packet and ends with T = 1, which reset_after must not see.
+        reset_mid_traffic("threshold");
         ready_mode = READY_RANDOM;
+        finish_case();
+        restart("reset_after");
         finish_case();
       end
       default:

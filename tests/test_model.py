@@ -263,6 +263,112 @@ def test_marker_beat_is_not_data():
     assert M.run_model(base) == M.run_model(marked)
 
 
+# ---------------------------------------------------------------------------
+# Detection threshold
+# ---------------------------------------------------------------------------
+
+def _copy_data(ri, rq, n_beats=2700, offset=40, root=1, amp=150, seed=2):
+    """Data beats with one copy of a reference at window offset 40 of a start
+    ahead of the first data beat, on noise."""
+    rng = np.random.default_rng(seed)
+    x = rng.normal(0.0, 100.0, (4, n_beats))
+    first = 4 * offset - 8
+    held = (amp * (np.asarray(ri[root]) + 1j * np.asarray(rq[root])))[np.arange(4 * 512) // 4]
+    x[0, first:first + held.size] += held.real
+    x[1, first:first + held.size] += held.imag
+    x[2, first:first + held.size] += 0.7 * held.real
+    x[3, first:first + held.size] -= 0.5 * held.imag
+    x = np.clip(np.rint(x), -2047, 2047).astype(np.int64)
+    return [M.data_beat(*x[:, t]) for t in range(n_beats)]
+
+
+def _detection_run(head=()):
+    """Words of one acquisition with the packets of head ahead of its start,
+    the same words with bit 18 cleared, and the energies."""
+    ri, rq = _refs()
+    words = M.run_model(M.reference_load(ri, rq) + list(head) + [M.start_packet()]
+                        + _copy_data(ri, rq))
+    fields = [M.decode_word(w) for w in words]
+    assert len(words) == 8 and not any(f["status"] for f in fields)
+    return words, [w & ~(1 << M.BIT_DETECTED) for w in words], [f["energy"] for f in fields]
+
+
+def _detected(words):
+    return [M.decode_word(w)["detected"] for w in words]
+
+
+def test_threshold_zero_keeps_words():
+    plain, cleared, energies = _detection_run()
+    assert plain == cleared and _detected(plain) == [0] * 8
+    # T = 0 after another value is off again
+    words, _, _ = _detection_run([M.threshold_packet(energies[7]), M.threshold_packet(0)])
+    assert words == plain
+    assert M.result_word(0, 5, 1, 2, 0, threshold=0) == M.result_word(0, 5, 1, 2, 0)
+
+
+def test_threshold_between_energies():
+    plain, _, energies = _detection_run()
+    assert len(set(energies)) == 8
+    # just above rank 4, so that rank 4 stays below and rank 3 is above
+    threshold = energies[4] + 1
+    assert energies[3] > threshold
+    words, cleared, _ = _detection_run([M.threshold_packet(threshold)])
+    assert cleared == plain
+    assert _detected(words) == [1, 1, 1, 1, 0, 0, 0, 0]
+
+
+def test_threshold_equal_to_energy():
+    plain, _, energies = _detection_run()
+    words, cleared, _ = _detection_run([M.threshold_packet(energies[5])])
+    assert cleared == plain
+    assert _detected(words) == [1, 1, 1, 1, 1, 1, 0, 0]
+
+
+def test_threshold_above_every_bin():
+    plain, _, energies = _detection_run()
+    for threshold in (energies[0] + 1, M.E_SAT):
+        words, _, _ = _detection_run([M.threshold_packet(threshold)])
+        assert words == plain
+
+
+def test_threshold_packet_while_busy():
+    ri, rq = _refs()
+    data = _copy_data(ri, rq)
+    run = M.reference_load(ri, rq) + [M.threshold_packet(1), M.start_packet()] + data[:100] \
+        + [M.threshold_packet(M.E_SAT)] + data[100:] + _data(600)
+    words = M.run_model(run + [M.start_packet()] + data)
+    # dropped and counted, and T = 1 still detects every bin of the next run
+    assert [w & 0xFFFF for w in words[:8]] == [1] * 8
+    assert _detected(words) == [1] * 16
+    assert [w & 0xFFFF for w in words[8:]] == [0] * 8
+
+
+def test_threshold_saturated_bin():
+    # full-scale constant input: 122,526 per pass, so 17 passes give
+    # 2,082,942 and 18 saturate
+    ri, rq = _ref(-8, -8)
+    full = [M.data_beat(-2047, -2047, -2047, -2047)] * (4 * (17 * 128 + 127 + 527) + 8)
+    head = M.reference_load(ri, rq) + [M.threshold_packet(M.E_SAT)]
+    for count, saturated in ((17, 0), (18, 1)):
+        words = M.run_model(head + [M.accum_packet(count, 128), M.start_packet()] + full)
+        fields = [M.decode_word(w) for w in words]
+        assert [f["saturated"] for f in fields] == [saturated] * 8
+        assert _detected(words) == [saturated] * 8
+        assert fields[0]["energy"] == min(count * 122526, M.E_SAT)
+    assert _detected([M.result_word(0, M.E_SAT - 1, 0, 0, 0, threshold=M.E_SAT)]) == [0]
+    assert _detected([M.result_word(0, M.E_SAT, 0, 0, 0, threshold=M.E_SAT)]) == [1]
+
+
+def test_detected_bit_of_status_words():
+    # bit 18 of a status word stays the period reason
+    word = M.status_word(0, True, M.REASON_PERIOD)
+    assert M.decode_word(word)["detected"] == 0 and M.decode_word(word)["reasons"] == 4
+    ri, rq = _refs()
+    words = M.run_model(M.reference_load(ri, rq) + [M.threshold_packet(1), M.accum_packet(1, 100),
+                                                    M.start_packet()] + _data(10))
+    assert words == [M.status_word(0, True, M.REASON_PERIOD)]
+
+
 if __name__ == "__main__":
     passed = 0
     failed = 0
