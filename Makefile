@@ -7,7 +7,7 @@ NETLIST := $(SYNTH_DIR)/acq_engine.v
 
 # Stages that 'make' builds by default. The layout's make include adds its own.
 STAGES := synth
-LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_STAGES := patch eco final
 
 .DEFAULT_GOAL := all
 .PHONY: all synth clean FORCE $(LAYOUT_STAGES)
@@ -19,8 +19,10 @@ rtl_sources := $(foreach file,$(filter-out +%,$(rtl_list)),$(or $(wildcard $(fil
 SYNTH_INPUTS := $(sort rtl/files.f $(rtl_sources) $(wildcard rtl/*.svh) constraints/func.sdc tools/synth.tcl)
 
 include tools/tools.mk
+include flow/release.mk
 -include flow/flow.mk
 include flow/handoff.mk
+include tools/eco.mk
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs rather than on their dates. The stamp is rewritten, and so becomes newer

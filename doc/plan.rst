@@ -160,6 +160,22 @@ its energy is larger, or if the energies are equal and it has the smaller
 window offset o, then the smaller hypothesis h, then the smaller root r. The
 reported frequency index is m = m0 + h.
 
+Detection
+~~~~~~~~~
+
+A reported bin is detected when the threshold T is not 0 and its energy B is
+at least T, a saturated bin included. Detection sets a flag in the bin's
+result word (interface description) and changes neither the ranking nor any
+other field. T = 0 turns detection off.
+
+The sorter compares both pairs of its tournament with T in two register
+steps, first by segments of seven bits and then as a whole, and the word
+takes the result of the pair that wins. The pairs hold still from the merge
+step until the word is loaded, two cycles later at the earliest, so the flag
+is that of the loaded energy. A single-cycle comparison behind the pairs'
+registers missed setup by 350 ps on the release 1.0 layout, where T sits far
+from the sorter.
+
 Configuration and control
 -------------------------
 
@@ -175,6 +191,7 @@ pass count C          8      1             accumulation packet, payload[7:0]
 pass period P         16     128           accumulation packet, payload[31:16]
 reference count       9      0             reference begin and data packets
 reference dropped     1      0             reference data dropped while busy
+threshold T           21     0             threshold packet, payload[20:0]
 ====================  =====  ============  =====================================
 
 A register changes only through a packet accepted while the engine is idle.
@@ -352,7 +369,8 @@ acq_correlator     16 complex multiply-accumulates per cycle, 48 partials
 acq_partials       fill buffer and the broadcast to the lanes
 acq_lane           live partials, twiddles, rotator, adder tree, energy, bin    4 x fakeram7_256x256
                    accumulator, word buffers, best-eight list
-acq_sorter         merges the lanes' lists and drives the result stream
+acq_sorter         merges the lanes' lists, sets the detected flag and drives
+                   the result stream
 acq_control        passes, offsets, slot counter, start, refusal and done
 acq_sram_256x256,  SRAM wrappers, each with its own clock gate opened by the
 acq_sram_64x256    access enable and by reset, so that an idle bank or store
@@ -587,6 +605,12 @@ of 1,178 flops. SDFH has only QN, so every stage inverts, and a chain of an
 odd length shifts out inverted (8 of the 16, placement check). The
 stitch writes the chain list, and repair builds a buffer tree on scan_en.
 
+Release 1.1 adds 36 flops by functional ECO (below). Each goes to one of the
+shortest chains at that moment, ahead of the chain's flop nearest to it, so
+the chains hold 1,178 to 1,179 flops (14 of 1,179 and 2 of 1,178) and still
+differ by two at most. The ECO writes the new chain list, and the floorplan
+check traces every chain on the final DEF.
+
 Power grid
 ~~~~~~~~~~
 
@@ -616,6 +640,82 @@ of 0.7 V), or about 12 mV when scaled to the grid's 160 mW budget. M6 and M7
 carry most of the drop: at a pitch of 10.8 um they gave 10.8 and 16.3 mV at
 LANES = 4.
 
+Spare cells
+~~~~~~~~~~~
+
+A small functional change after release should not need new base layers, so
+a functional ECO adds clusters of spare cells to the routed layout, from
+which a later fix is wired in metal alone. It calls ``place_spare_cells``
+(flow/spares.tcl) after its own cells are placed and before the fillers
+return. Every spare, tie cell and tie net is named ``spare_NN_...``, where NN
+is the cluster.
+
+Each cluster holds the same mix. The kit has no 2:1 mux cell, so the cluster
+carries AO22x1 cells, which make a mux with one of its inverters on the
+select.
+
+==========  ===========  ====================
+cell        per cluster  in all (22 clusters)
+==========  ===========  ====================
+INVx2       6            132
+BUFx2       4            88
+NAND2x1     5            110
+NOR2x1      5            110
+AOI21x1     3            66
+OAI21x1     3            66
+AOI22x1     2            44
+OAI22x1     2            44
+AO22x1      4            88
+SDFHx1      4            88
+TIEHIx1     1            22
+TIELOx1     1            22
+all         40           880
+==========  ===========  ====================
+
+The 880 cells are 1.0% of the 86,805 cells of release 1.0 and take
+107 um2.
+
+* Every input of a gate is tied to the cluster's TIEHI, and every input of a
+  flop, CLK included, to its TIELO. The spare flops therefore have no clock
+  and sit in no scan chain, and our clock tree and scan checks leave the
+  ``spare_`` names out. Each cluster offers both constants to a fix.
+* Outputs are left open.
+* The spares, their ties and the tie nets are dont_touch, so that repair
+  leaves them alone. The database refuses a new connection to a dont_touch
+  cell or net, so a fix clears the mark on what it takes first.
+* Every spare is RVT. A metal-only fix cannot change a cell's implant, so the
+  flavour is chosen once, here. RVT is the flavour of the design's flops and
+  of 68% of its cells, and it leaks least (NAND2x1 at TT: 53 pW, against
+  505 pW in LVT and 5.1 nW in SLVT). SLVT spares would also count against
+  the 25% share limit.
+
+We hold every register within 50 um of a spare cell. Cluster sites are
+taken from a 10.8 um grid, and only inside the rows, which stop at the
+macro halos. Sites are chosen greedily, each time the one that reaches the
+most registers not yet within 40 um of a chosen site, and a register that no
+grid site reaches gets a cluster at its own place. The other 10 um cover the
+spread of a cluster around its site, since the legalizer puts the cells on
+the free sites nearest to it (6.2 um at most on release 1.0).
+
+Every cell of the start layout is locked while the spares are legalized and
+gets its own placement status back afterwards. The procedure fails if any of
+them moved. scripts/check_spares.py holds a DEF to the mix, the ties, the
+open outputs and the 50 um reach.
+
+On a copy of the release 1.0 layout:
+
+===================================  =====================================
+figure                               value
+===================================  =====================================
+clusters                             22
+farthest register from a spare       38.3 um (lane 0), 37.8 um (band)
+start cells moved                    0
+router violations                    0
+clock tree at SS                     284.9 ps insertion, 51.7 ps skew,
+                                     as before
+SLVT share                           18.8%
+===================================  =====================================
+
 RTL freeze
 ----------
 
@@ -635,6 +735,40 @@ core                                        368.064 x 231.120 um (1.59:1)
 die                                         372.384 x 235.440 um
 utilization after placement                 60.9%
 ==========================================  =================================
+
+Functional ECO
+--------------
+
+Release 1.1 carries the detection threshold, which was asked for after the
+release 1.0 layout closed. It is built as a functional ECO on that layout,
+not as a new implementation, so every standing cell keeps its master and
+place, and the pins, the outline and the clock tree stay.
+
+* Start. ``make release-1.0`` rebuilds the release 1.0 layout from the
+  release commit's own files and fails unless its final DEF has the released
+  SHA-256.
+* Patch. The new RTL is synthesized as before. The registers whose next
+  state differs from release 1.0 are found by an equivalence check of the
+  two synthesized netlists (tools/), and their data cones are copied from
+  the new netlist into the layout (scripts/eco_patch.py, flow/patch.tcl).
+  Registers keep their names, and the gates of the old cones that then drive
+  nothing are removed.
+* Places. The new logic goes in groups to the nearest free room around the
+  cells it meets, and new flops to the mean place of their loads.
+  Legalization runs with every standing cell locked.
+* Clock and scan. New flops are gathered into clusters of at most the
+  tree's leaf size within 20 um, and each cluster gets a leaf buffer of its
+  own, a copy of the nearest ungated leaf, fed from that leaf's input net.
+  They join the shortest scan chains (Scan, above).
+* Spare cells follow (Spare cells, above), and only the nets whose pins
+  changed are routed again.
+* Repair. The ECO stage repairs slew, setup and hold at both corners with
+  every standing cell dont_touch and locked, and fails if one moved, changed
+  master or was removed, or if a violation remains.
+
+The sign-off compares the final layout with the rebuilt start ([frozen] in
+signoff/acq_engine.toml), and its equivalence check compares the layout
+with the resynthesized netlist.
 
 Clocking
 --------

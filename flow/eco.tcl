@@ -1,4 +1,4 @@
-set stage_input 5_route.odb
+set stage_input 5_0_patch.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] steps.tcl]
@@ -74,20 +74,45 @@ set rerouted 0
 
 if {[violation_count $before] == 0} {
   # NO CHANGE
-  # The routed database is copied rather than written again, so that the later stages see
-  # exactly the bytes that routing left, and its router report holds for the copy.
+  # The patched database is copied rather than written again, so that the later stages see
+  # exactly the bytes that the patch left, and its router report holds for the copy.
   puts "ECO: no violation at either corner, no change"
-  file copy -force $results/5_route.odb $results/5_1_eco.odb
-  file copy -force $results/5_route.def $results/5_1_eco.def
-  file copy -force $reports/5_route_drc.rpt $reports/5_1_eco_drc.rpt
+  file copy -force $results/5_0_patch.odb $results/5_1_eco.odb
+  file copy -force $results/5_0_patch.def $results/5_1_eco.def
+  file copy -force $reports/5_0_patch_drc.rpt $reports/5_1_eco_drc.rpt
 
-  # The copies keep the routed files' dates, which would leave them older than this
+  # The copies keep the patched files' dates, which would leave them older than this
   # stage's stamp and have make run the stage again every time.
   foreach copy [list $results/5_1_eco.odb $results/5_1_eco.def $reports/5_1_eco_drc.rpt] {
     file mtime $copy [clock seconds]
   }
 } else {
   set cells_before [cell_states $block]
+
+  # STANDING CELLS
+  # Cells of the start layout keep their masters, places and wires: the repair sizes and
+  # buffers only around them, and removes none. dont_touch alone let the setup repair
+  # move one, so they are locked as well.
+  set standing {}
+  set standing_locked {}
+  set standing_names [dict create]
+  set handle [open $results/standing_cells.txt]
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set standing_names $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: standing cell $name is not in the patched layout"
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend standing $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend standing_locked $inst
+    }
+  }
+  close $handle
 
   # REPAIR
   # Cells are only sized and buffered, with no pin swaps or gate copies. ECO_SETUP_OPTIONS
@@ -110,6 +135,9 @@ if {[violation_count $before] == 0} {
     }
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+  foreach inst $standing {
+    $inst setDoNotTouch 0
+  }
 
   # CHANGED CELLS
   # Every net of a new, removed, resized or moved cell loses its wires further on. A cell
@@ -162,6 +190,13 @@ if {[violation_count $before] == 0} {
     }
   }
 
+  set broken [lmap change $changes {
+    expr {[dict exists $standing_names [lindex $change 1]] ? [lrange $change 0 1] : [continue]}
+  }]
+  if {[llength $broken] > 0} {
+    error "ECO: the repair changed [llength $broken] standing cells, such as [lrange $broken 0 3]"
+  }
+
   # PLACEMENT OF CHANGED CELLS
   # Standing cells are locked while the new and resized ones are legalized around them.
   set locked {}
@@ -172,7 +207,7 @@ if {[violation_count $before] == 0} {
     }
   }
   detailed_placement
-  foreach inst $locked {
+  foreach inst [concat $locked $standing_locked] {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
@@ -180,16 +215,7 @@ if {[violation_count $before] == 0} {
   # WIRES OF TOUCHED NETS
   # The repair takes the wires off the nets that it changes, but not off those of a cell
   # that it resizes in place or legalization moves.
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
+  set rerouted [unroute_nets $block [dict keys $touched]]
   puts "ECO: [llength $changes] cells changed, $rerouted nets to route again"
 
   # INCREMENTAL ROUTE AND FILL
@@ -216,9 +242,9 @@ foreach change $changes {
 
 set report [open $reports/5_1_eco.rpt w]
 if {[llength $changes] == 0} {
-  puts $report "ECO on 5_route.odb: no change"
+  puts $report "ECO on 5_0_patch.odb: no change"
 } else {
-  puts $report "ECO on 5_route.odb: [llength $changes] cells changed"
+  puts $report "ECO on 5_0_patch.odb: [llength $changes] cells changed"
 }
 puts $report [format "run time %d s\n" [expr {[clock seconds] - $started}]]
 puts $report [format "%-32s %10s %10s" figure before after]

@@ -24,7 +24,7 @@ foreach corner {slow fast} process {SS FF} {
 
 # LAYOUT OR NETLIST
 if {[info exists stage_input]} {
-  read_db $results/$stage_input
+  read_db [file join $results $stage_input]
   set_routing_layers -signal M2-M7 -clock M4-M7
 } else {
   read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -112,8 +112,11 @@ def check_outline(checks, layout, sizes, macros, settings):
     core = tuple(v / layout.dbu for v in core)
     width, height = core[2] - core[0], core[3] - core[1]
 
+    # Fill, which a routed layout carries, is free space.
     area = defaultdict(float)
     for name, (master, status, x, y, orient) in layout.components.items():
+        if master.startswith("FILLER"):
+            continue
         w, h = sizes.get(master, (0.0, 0.0))
         kind = "macro" if name in macros else ("tap" if master.startswith("TAPCELL") else "cell")
         area[kind] += w * h
@@ -308,7 +311,9 @@ def check_chains(checks, layout, chain_file):
                 chains.append([])
             elif len(words) == 2:
                 chains[-1].append(words[1])
-    flops = sorted(name for name, entry in layout.components.items() if entry[0].startswith("SDFH"))
+    # Spare flops are tied off and stay out of the chains until a fix takes them.
+    flops = sorted(name for name, entry in layout.components.items()
+                   if entry[0].startswith("SDFH") and not name.startswith("spare_"))
     plain_flops = [name for name, entry in layout.components.items() if entry[0].startswith("DFFHQN")]
     listed = [name for chain in chains for name in chain]
     ports = len([name for name in layout.pins if name.startswith("scan_in[")])

@@ -73,6 +73,10 @@ foreach pin [all_registers -clock_pins] {
   if {[string match */clk $name]} {
     continue
   }
+  # Spare flops have their clock tied low until a fix takes them, so they are no sinks.
+  if {[string match spare_* $name]} {
+    continue
+  }
   emit register $pin
   dict set clock_pins [string range $name 0 [expr {[string last / $name] - 1}]] $name
 }

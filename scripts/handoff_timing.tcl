@@ -23,7 +23,13 @@ read_sdc $::env(READBACK_SDC)
 # held at 1 at the scan flops instead of at the port, and the gates' SE pins are not
 # timed, since the port's value holds them constant.
 if {$step eq "slack" && [string match *_shift.sdc $::env(READBACK_SDC)]} {
-  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  # Spare flops are left out, since a tie holds their SE low.
+  set flops {}
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    if {![string match spare_* [get_full_name $flop]]} {
+      lappend flops $flop
+    }
+  }
   set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
