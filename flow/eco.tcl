@@ -23,9 +23,12 @@ proc timing_figures {} {
       dict set figures "$corner $check failing ends" $failing
     }
   }
+  # The limits are counted with scan_en free, as the sign-off's shift mode sees them.
+  unset_case_analysis [get_ports scan_en]
   dict set figures "slew violations" [sta::max_slew_violation_count]
   dict set figures "capacitance violations" [sta::max_capacitance_violation_count]
   dict set figures "fanout violations" [sta::max_fanout_violation_count]
+  read_sdc $::env(SDC_FILE)
   return $figures
 }
 
@@ -119,7 +122,11 @@ if {[violation_count $before] == 0} {
   # and ECO_HOLD_OPTIONS add the router's own limits.
   remove_fillers
   global_route -start_incremental
+  # As after routing, the design rules are repaired with scan_en free, so that its nets
+  # have slew.
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  read_sdc $::env(SDC_FILE)
 
   # One call of the setup repair on routed wires stops after a few steps, so it is called
   # again while setup fails and the last call gained.

@@ -33,6 +33,8 @@ TAP_DISTANCE = 25
 # New flops are clocked in clusters of this span (um, x plus y), each through a leaf buffer
 # of its own.
 ECO_CLOCK_SPAN = 20
+# New logic meets each standing register or macro output through a buffer of this kind.
+ECO_TAP_BUFFER = BUFx2_ASAP7_75t_L
 
 # Spare cells
 # Clusters of this mix (cell:count) and flavour, with their tie cells, are placed on a grid
@@ -56,7 +58,7 @@ HOLD_MARGIN = 5
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION LANE_PITCH LANE_CHANNEL_MIN BANK_Y BAND_STORE_X \
   CLOCK_PIN_X RESET_PIN_Y STREAM_PIN_SPAN SCAN_PIN_SPAN HOLD_CELLS HOLD_BUFFER REPAIR_GROWTH \
   MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE
-PATCH_SETTINGS = ECO_CLOCK_SPAN $(SPARE_SETTINGS)
+PATCH_SETTINGS = ECO_CLOCK_SPAN ECO_TAP_BUFFER $(SPARE_SETTINGS)
 ECO_SETTINGS = HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(PATCH_SETTINGS) $(ECO_SETTINGS)
 

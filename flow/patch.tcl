@@ -59,6 +59,26 @@ proc output_net {iterm name} {
   }
   return $net
 }
+# New logic meets a standing register or macro through a buffer of its own beside it, so
+# that the standing net gains one short load and its paths keep their timing.
+set taps [dict create]
+proc tap {iterm} {
+  global block db taps
+  set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $taps $key]} {
+    set index [dict size $taps]
+    set source [output_net $iterm "eco_source_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_BUFFER)] "eco_tap_$index"]
+    set net [odb::dbNet_create $block "eco_tap_$index"]
+    attach [$buffer findITerm A] $source
+    attach [$buffer findITerm Y] $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set taps $key [list $buffer $net]
+  }
+  return [lindex [dict get $taps $key] 1]
+}
 proc patch_net {reference} {
   global block registers
   lassign $reference kind name pin
@@ -71,12 +91,10 @@ proc patch_net {reference} {
       return $net
     }
     register {
-      set iterm [[dict get $registers $name] findITerm $pin]
-      return [output_net $iterm "eco_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"]
+      return [tap [[dict get $registers $name] findITerm $pin]]
     }
     macro {
-      set iterm [[$block findInst [db_name $name]] findITerm $pin]
-      return [output_net $iterm "eco_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"]
+      return [tap [[$block findInst [db_name $name]] findITerm $pin]]
     }
     port {
       return [[$block findBTerm $name] getNet]
@@ -240,12 +258,17 @@ foreach inst [$block getInsts] {
 
 # Groups of new logic cells, joined by nets that only new cells drive.
 set logic {}
-set flop_names [dict create]
+set ungrouped [dict create]
 foreach inst $new_flops {
-  dict set flop_names [$inst getName] 1
+  dict set ungrouped [$inst getName] 1
+}
+dict for {key entry} $taps {
+  set buffer [lindex $entry 0]
+  dict set ungrouped [$buffer getName] 1
+  lappend added $buffer
 }
 foreach inst $added {
-  if {![dict exists $flop_names [$inst getName]]} {
+  if {![dict exists $ungrouped [$inst getName]]} {
     lappend logic $inst
   }
 }
@@ -265,7 +288,7 @@ foreach inst $logic {
     lappend members $current
     foreach peer [signal_peers $current] {
       set peer_name [$peer getName]
-      if {[dict exists $start_cells $peer_name] || [dict exists $flop_names $peer_name]
+      if {[dict exists $start_cells $peer_name] || [dict exists $ungrouped $peer_name]
           || [dict exists $group_of $peer_name]} {
         continue
       }
@@ -530,6 +553,13 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# Each takes scan_en from the nearest standing scan flop, which need not be its chain's.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
 foreach flop $new_flops {
   set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength [lindex $chain 1]}]]
   lassign [$flop getLocation] x y
@@ -547,7 +577,7 @@ foreach flop $new_flops {
   set scan_in [detach [$peer findITerm SI]]
   attach [$flop findITerm SI] $scan_in
   attach [$peer findITerm SI] [output_net [$flop findITerm QN] "eco_[regsub -all {[^A-Za-z0-9]+} [$flop getName] _]_QN"]
-  attach [$flop findITerm SE] [[$peer findITerm SE] getNet]
+  attach [$flop findITerm SE] [[[nearest $scan_flops $x $y] findITerm SE] getNet]
   set members [lindex $chains $index 1]
   set position [lsearch -exact $members [plain_name [$peer getName]]]
   lset chains $index 1 [linsert $members $position [plain_name [$flop getName]]]
