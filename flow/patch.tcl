@@ -69,7 +69,7 @@ proc tap {iterm} {
     set index [dict size $taps]
     set source [output_net $iterm "eco_source_$index"]
     set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_BUFFER)] "eco_tap_$index"]
-    set net [odb::dbNet_create $block "eco_tap_$index"]
+    set net [odb::dbNet_create $block "eco_tap_net_$index"]
     attach [$buffer findITerm A] $source
     attach [$buffer findITerm Y] $net
     lassign [[$iterm getInst] getLocation] x y
@@ -636,6 +636,17 @@ foreach inst [$block getInsts] {
 }
 if {[llength $moved] > 0} {
   error "patch: [llength $moved] standing cells changed, such as [lrange $moved 0 4]"
+}
+
+# A net may not share its name with a cell, since the netlist names both alike.
+set clashes {}
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL" && [$block findInst $name] ne "NULL"} {
+    lappend clashes $name
+  }
+}
+if {[llength $clashes] > 0} {
+  error "patch: [llength $clashes] new nets share their names with cells, such as [lrange $clashes 0 2]"
 }
 
 write_db $results/5_0_patch.odb

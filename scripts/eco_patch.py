@@ -142,9 +142,9 @@ def register_key(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
-def eco_name(name):
+def eco_name(name, kind="eco"):
     head, _, tail = name.rpartition("/")
-    return f"{head}/eco{tail}" if head else f"eco{tail}"
+    return f"{head}/{kind}{tail}" if head else f"{kind}{tail}"
 
 
 def main():
@@ -195,9 +195,9 @@ def main():
     def reference(net):
         leaf = new.leaf(net)
         if leaf is None:
-            return ["new", eco_name(net)]
+            return ["new", eco_name(net, "eco_net")]
         if leaf[0] == "register" and leaf[1] in added_registers:
-            return ["new", eco_name(net)]
+            return ["new", eco_name(net, "eco_net")]
         if leaf[0] == "register":
             return ["register", leaf[1], leaf[2]]
         if leaf[0] == "macro":
