@@ -12,4 +12,4 @@ acq_engine,power_mw,101.947
 acq_engine,setup_slack_ns,0.026532
 acq_engine,synth_cells,74389
 acq_engine,timed_endpoints,85549
-acq_engine,wire_length_um,956625
+acq_engine,wire_length_um,977552
