@@ -164,14 +164,15 @@ C10   minor     the Liberty models ask up to 7.0    the router's timer counted o
 Change after release 1.0
 ------------------------
 
-A late functional change, made after the layout was frozen. The function is
-closed by the model tests and the function checks. The row stays open until
-the layout carries the change.
+A late functional change, made after the layout was frozen, by functional
+ECO on the release 1.0 layout (specification, Functional ECO). The function
+is closed by the model tests and the function checks, the layout by the
+release 1.1 sign-off.
 
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
 ====  ========  ==================================  ========================================  ==============================  ======
-F1    change    a detection threshold was asked     opcode 7 loads T (21 bits, 0 after        model tests of the flag; bench  open
+F1    change    a detection threshold was asked     opcode 7 loads T (21 bits, 0 after        model tests of the flag; bench  closed
                 for: opcode 7 sets T, and a result  reset) while idle, and the sorter sets    run reset_mid_traffic, case
                 word flags its bin when T is not 0  bit 18 of a result word when T is not 0   threshold (T between and equal
                 and the energy is at least T, with  and the energy is at least T; status      to reported energies, kept
@@ -181,5 +182,15 @@ F1    change    a detection threshold was asked     opcode 7 loads T (21 bits, 0
                                                                                               reset, packet in the first
                                                                                               cycle after reset); layout:
                                                                                               functional ECO on the release
-                                                                                              1.0 layout, see the run record
+                                                                                              1.0 layout, runs r18 and r19
+                                                                                              (SIGNOFF PASS, frozen check
+                                                                                              applied)
+F2    major     new flops' SE hung on a chain flop  SE from the nearest standing scan flop;   run r16 failed (7 SE pins at    closed
+                far away: 378 ps slew at SS         the ECO repairs and counts slew with      378 ps); runs r18 and r19
+                against 320, unseen by the ECO      scan_en free; standing outputs meet new   pass electrical 13 of 13
+                (scan_en held by case analysis)     logic through tap buffers
+F3    major     a tap buffer and its net shared     nets of the patch named apart from        run r17 stopped at the netlist
+                one name, which a Verilog netlist   cells; the patch fails on a clash         read; the patch check named
+                cannot hold                                                                   100 clashes on that layout;
+                                                                                              run r18 read the netlist
 ====  ========  ==================================  ========================================  ==============================  ======

@@ -4,12 +4,12 @@ Cell acquisition engine: chip integration
 ``acq_engine`` enters the chip as one flat hard macro in the ASAP7 kit, with
 one clock (``clk``, 1474.56 MHz), one supply pair (VDD and VSS at 0.7 V) and
 151 signal pins on its west, south and east edges. The ports and their
-protocols are in the interface description. Every figure below comes from
-the layout of run r13 (final DEF SHA-256 5ac9d539fca4), release 1.0, either
-from its whole sign-off, which passed, or from our own checks in the same
-make, unless its row names another source. Run r14 rebuilt the same final
-DEF, passed the same sign-off with the same figures, and read the hand-off
-views back.
+protocols are in the interface description. This is release 1.1, the
+release 1.0 layout with a functional ECO (Release 1.1, below), so the
+outline, the pins, the macros and the supply connections are those of
+release 1.0. Every figure below comes from the layout of run r18 (final
+DEF SHA-256 948da7e08823), either from its whole sign-off or from our own
+checks in the same make, unless its row names another source.
 
 Outline
 -------
@@ -84,17 +84,17 @@ SS in the sign-off). The Liberty views time the ports from the clk pin, so
 they include this insertion.
 
 =====================================  ===========  ===========  ====================
-figure                                 SS           FF           source (run r13)
+figure                                 SS           FF           source (run r18)
 =====================================  ===========  ===========  ====================
-insertion, latest register             284.9 ps     197.0 ps     own clock check
-registers, earliest to latest          259.1-284.9  177.2-197.0  own clock check
-SRAM clock pins, earliest to latest    233.1-272.6  155.7-185.0  own clock check
-mean register arrival                  276.4 ps     189.5 ps     own clock check
+insertion, latest register             285.5 ps     197.5 ps     own clock check
+registers, earliest to latest          259.4-285.5  177.4-197.5  own clock check
+SRAM clock pins, earliest to latest    233.4-272.9  155.9-185.2  own clock check
+mean register arrival                  276.8 ps     189.8 ps     own clock check
 mean arrival for the port budgets      285.7 ps     196.9 ps     sign-off
-skew over every clock sink             51.7 ps      41.2 ps      own clock check
+skew over every clock sink             52.1 ps      41.6 ps      own clock check
 skew over the registers                30.4 ps                   sign-off
 port registers from the mean           16.3 ps      13.8 ps      sign-off
-port registers from the mean           17.3 ps      12.3 ps      own clock check
+port registers from the mean           17.5 ps      12.4 ps      own clock check
 =====================================  ===========  ===========  ====================
 
 The limits are 380 ps of insertion and 60 ps of skew at every corner
@@ -168,13 +168,14 @@ reset line must be free of glitches.
 Scan
 ----
 
-Every register is a scan flop on one of 16 chains, 18,826 flops in all.
-``scan_en`` high selects shift, and low is the functional mode. There is no
-other test port. While scan_en is high, every clock gate is forced open
-through its test enable and every SRAM has its chip enable low. The block
-was shifted at 100 MHz through every chain in the scan shift check of run
-r13 (2,420 shifts), and the shift mode of the sign-off times every port at
-10 ns. rst_n was held high in that check.
+Every register is a scan flop on one of 16 chains, 18,878 flops in all
+(the 18,826 of release 1.0 and the 52 that release 1.1 added); the 88
+spare flops are in no chain. ``scan_en`` high selects shift, and low is
+the functional mode. There is no other test port. While scan_en is high,
+every clock gate is forced open through its test enable and every SRAM has
+its chip enable low. The block was shifted at 100 MHz through every chain
+in the scan shift check of run r18 (2,424 shifts), and the shift mode of the
+sign-off times every port at 10 ns. rst_n was held high in that check.
 
 The kit's scan flop has only an inverted output, so every stage inverts,
 and a chain of odd length shifts out the complement of what was shifted in.
@@ -184,22 +185,22 @@ south edge (M5).
 =====  ========  =========  ======  ========
 chain  scan_in   scan_out   flops   out
 =====  ========  =========  ======  ========
-0      17.532    28.236     1,176   true
-1      38.988    49.692     1,177   inverted
-2      60.444    71.148     1,176   true
-3      81.900    92.652     1,177   inverted
-4      103.356   114.108    1,176   true
-5      124.812   135.564    1,178   true
-6      146.268   157.020    1,176   true
-7      167.724   178.476    1,177   inverted
-8      199.932   210.636    1,177   inverted
-9      221.388   232.092    1,176   true
-10     242.844   253.548    1,177   inverted
-11     264.300   275.004    1,176   true
-12     285.756   296.508    1,177   inverted
-13     307.212   317.964    1,176   true
-14     328.668   339.420    1,177   inverted
-15     350.124   360.876    1,177   inverted
+0      17.532    28.236     1,180   true
+1      38.988    49.692     1,180   true
+2      60.444    71.148     1,180   true
+3      81.900    92.652     1,180   true
+4      103.356   114.108    1,179   inverted
+5      124.812   135.564    1,180   true
+6      146.268   157.020    1,180   true
+7      167.724   178.476    1,180   true
+8      199.932   210.636    1,180   true
+9      221.388   232.092    1,180   true
+10     242.844   253.548    1,180   true
+11     264.300   275.004    1,180   true
+12     285.756   296.508    1,180   true
+13     307.212   317.964    1,180   true
+14     328.668   339.420    1,179   inverted
+15     350.124   360.876    1,180   true
 =====  ========  =========  ======  ========
 
 Supply
@@ -237,20 +238,21 @@ VSS    48.6, 102.6, 156.6, 210.6, 264.6, 318.6          25, 75, 125, 175, 225   
 =====  ===============================================  ==========================  ======
 
 The specification allows a static drop of 3% on each rail, 21 mV of
-0.7 V. The sign-off of run r13 measured the block's own drop with ideal
+0.7 V. The sign-off of run r18 measured the block's own drop with ideal
 supplies at these points and the power of the workload below. What remains
 is the chip's share, from its supply to the feed points.
 
 =====  ========================  ========================  ================
 rail   block drop                worst point (x, y)        left for chip
 =====  ========================  ========================  ================
-VDD    16.1 mV (2.29%)           (155.304, 6.75)           4.9 mV (0.71%)
-VSS    12.6 mV (1.80%)           (212.598, 183.6)          8.4 mV (1.20%)
+VDD    15.9 mV (2.28%)           (155.304, 6.75)           5.1 mV (0.72%)
+VSS    12.6 mV (1.81%)           (212.598, 183.6)          8.4 mV (1.19%)
 =====  ========================  ========================  ================
 
-A static drop grows with the current. Scaled to the 160 mW that the grid
-was sized for, the VDD figure would be about 25 mV (3.6%), over the budget,
-so these shares hold at the workload's power only. A chip that feeds fewer
+A static drop grows with the current, so the block's own drop stays within
+3% up to about 134 mW on VDD and 169 mW on VSS. At the plan's estimate of
+160 mW the VDD figure would be about 25 mV (3.6%), over the budget, so these
+shares hold at the workload's power only. A chip that feeds fewer
 points, or feeds the straps only at the block's edges, must analyse the
 drop again.
 
@@ -279,22 +281,55 @@ r13 layout).
 Power
 -----
 
-The sign-off of run r13 took the power at TT from the workload test of the
-testbench (37,414 ns at 678 ps, 3,797 nJ), with activity from a simulation
+The sign-off of run r18 took the power at TT from the workload test of the
+testbench (37,414 ns at 678 ps, 3,806 nJ), with activity from a simulation
 without cell delays.
 
 ======================  ===========
 group                   power (mW)
 ======================  ===========
-sequential              33.5
+sequential              33.6
 SRAM macros             28.4
-combinational           19.9
-clock tree              19.7
-total                   101.5
+combinational           20.0
+clock tree              19.8
+total                   101.7
 ======================  ===========
 
-Leakage is 2.1 mW of the total at TT. The grid was sized for 160 mW
+Leakage is 2.1 mW of the total at TT. The plan estimated 160 mW
 (specification, Power grid).
+
+Release 1.1
+-----------
+
+Release 1.1 adds a detection threshold for the demodulator's firmware, so
+that it can skip decoding after a search that found no cell. Configuration
+packet opcode 7 loads a 21-bit unsigned threshold T from payload[20:0]. T is
+0 after reset and, like every configuration register, changes only through a
+packet accepted while idle. A bin result word (bit 63 at 0) sets bit 18,
+detected, when T is not 0 and the bin's energy is at least T, saturated bins
+included. Status words keep bit 18 as a refusal reason. With T = 0 the
+result stream is that of release 1.0 bit for bit, so firmware that never
+sends opcode 7 sees no change. The interface description gives the fields.
+
+The change was made as a functional ECO on the release 1.0 layout: the
+outline, the pins and their order, the macros, and the place and master of
+every release 1.0 cell stay, and the sign-off's frozen check holds the
+final layout to that. The abstract, the pin positions and the supply
+connections are those of release 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 880 spare cells in 22 clusters, for later metal-only
+fixes. Each cluster holds 6 INVx2, 4 BUFx2, 5 NAND2x1, 5 NOR2x1, 3 AOI21x1,
+3 OAI21x1, 2 AOI22x1, 2 OAI22x1, 4 AO22x1 (a 2:1 mux with one of the
+inverters, since the kit has no mux cell) and 4 SDFHx1, all RVT, with one
+TIEHIx1 and one TIELOx1. Gate inputs are tied high and flop inputs, clock
+included, tied low; outputs are open. Every spare, tie cell and tie net is
+named ``spare_NN_...`` (NN is the cluster) and is dont_touch in the
+database. Every register lies within 50 um of a spare cell (within 38.3 um
+in the release layout). The spare flops have no clock and are in no scan
+chain, so a fix that uses one must also connect its clock and scan pins.
 
 Hand-off views
 --------------
@@ -309,7 +344,7 @@ sign-off.
 file                         view                              corners      check
 ===========================  ================================  ===========  =============================================
 acq_engine.gds               layout                                         top cell and extent equal to the die; the
-                                                                            sign-off of run r13 checked a GDS of the same
+                                                                            sign-off of run r18 checked a GDS of the same
                                                                             DEF (DRC with no marker beyond a stock block,
                                                                             LVS)
 acq_engine.lef               abstract                                       size, every pin (name, layer, rectangle) and
@@ -334,32 +369,33 @@ chip adds its own driver. The GDS holds the 15 SRAMs as empty cells
 (fakeram7_256x256 and fakeram7_64x256), as the kit has no layout for them,
 so the chip's merge must supply theirs.
 
-The views of the release layout were read back in run r14 (``make
-handoff`` on a clean checkout of commit ffb41d2, after its sign-off) against
-that run's sign-off.
-The abstract matched the DEF in size and in all 153 pins (441 shapes), the
-full netlist held the DEF's 1,166,307 instances, and the GDS had one top cell
-with the die's extent. That GDS differs from the one the sign-off checked
-only in its time stamps. The worst slack of the netlist, SPEF and boundary
-SDC agreed with the sign-off within 0.05 ps:
+The views of release 1.1 were read back in run r18 (``make handoff`` on a
+clean checkout of commit e0a1bdb, after its sign-off) against that run's
+sign-off. The abstract matched the DEF in size and in all 153 pins (441
+shapes), the same pins as release 1.0's, the full netlist held the DEF's
+1,161,888 instances, and the GDS had one top cell with the die's extent.
+That GDS differs from the one the sign-off checked only in its time stamps.
+The worst slack of the netlist, SPEF and boundary SDC agreed with the
+sign-off within 0.01 ps, but for FF setup in the functional mode, 1.0 ps
+lower than the sign-off's (within the 2 ps tolerance; not traced):
 
 =====  ======  =====  ==============  ==============
 mode   corner  check  read-back (ps)  sign-off (ps)
 =====  ======  =====  ==============  ==============
 func   SS      setup  +20.270         +20.270
 func   SS      hold   +18.438         +18.438
-func   FF      setup  +169.812        +169.764
+func   FF      setup  +169.447        +170.480
 func   FF      hold   +6.877          +6.877
-shift  SS      setup  +577.104        +577.104
+shift  SS      setup  +577.097        +577.097
 shift  SS      hold   +18.438         +18.438
-shift  FF      setup  +625.619        +625.619
+shift  FF      setup  +625.618        +625.618
 shift  FF      hold   +6.877          +6.877
 =====  ======  =====  ==============  ==============
 
 Note that OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1. The shift SDC holds scan_en at the port, which leaves
 every gated register untimed, so the read-back holds scan_en at 1 on the
-18,826 scan flops instead and leaves the test enables of the 1,078 clock
+18,878 scan flops instead (the spare flops left out) and leaves the test enables of the 1,078 clock
 gates out of timing. A chip that times the shift mode in OpenSTA should do
 the same.
 
@@ -373,15 +409,15 @@ more setup or hold, or gives a later output, than the flat paths):
 =========  =============  =============  =============
 ports      arc            SS             FF
 =========  =============  =============  =============
-in_data    setup, hold    +0.58, -0.23   +0.19, +0.06
+in_data    setup, hold    +0.70, -0.18   +0.13, -0.10
 in_valid   setup, hold    -0.10, -0.06   +0.01, -0.01
-out_ready  setup, hold    +0.03, +0.09   -0.03, +0.03
+out_ready  setup, hold    +0.03, +0.08   -0.03, +0.03
 rst_n      setup          +0.03          +0.02
-scan_in    setup, hold    -0.09, +0.14   -0.07, +0.06
-in_ready   late, early    +0.28, -0.32   +0.29, -0.05
+scan_in    setup, hold    +0.09, +0.14   -0.07, +0.06
+in_ready   late, early    +0.23, -0.15   +0.29, -0.05
 out_data   late, early    +0.81, -0.38   +0.41, -0.29
-out_valid  late, early    +0.56, -0.06   +0.03, -0.21
-scan_out   late, early    +0.71, -0.38   +0.41, -0.20
+out_valid  late, early    +0.56, -0.02   +0.03, -0.20
+scan_out   late, early    +0.79, -0.39   +0.41, -0.19
 =========  =============  =============  =============
 
 The models are written by the router's timer, which by default counts the

@@ -605,9 +605,9 @@ of 1,178 flops. SDFH has only QN, so every stage inverts, and a chain of an
 odd length shifts out inverted (8 of the 16, placement check). The
 stitch writes the chain list, and repair builds a buffer tree on scan_en.
 
-Release 1.1 adds 36 flops by functional ECO (below). Each goes to one of the
+Release 1.1 adds 52 flops by functional ECO (below). Each goes to one of the
 shortest chains at that moment, ahead of the chain's flop nearest to it, so
-the chains hold 1,178 to 1,179 flops (14 of 1,179 and 2 of 1,178) and still
+the chains hold 1,179 to 1,180 flops (14 of 1,180 and 2 of 1,179) and still
 differ by two at most. The ECO writes the new chain list, and the floorplan
 check traces every chain on the final DEF.
 
@@ -753,18 +753,23 @@ place, and the pins, the outline and the clock tree stay.
   the new netlist into the layout (scripts/eco_patch.py, flow/patch.tcl).
   Registers keep their names, and the gates of the old cones that then drive
   nothing are removed.
+* Taps. New logic meets each standing register or macro output through a
+  buffer of its own beside it (BUFx2), so that a standing net gains one
+  short load and its paths keep their timing.
 * Places. The new logic goes in groups to the nearest free room around the
   cells it meets, and new flops to the mean place of their loads.
   Legalization runs with every standing cell locked.
 * Clock and scan. New flops are gathered into clusters of at most the
   tree's leaf size within 20 um, and each cluster gets a leaf buffer of its
   own, a copy of the nearest ungated leaf, fed from that leaf's input net.
-  They join the shortest scan chains (Scan, above).
+  They join the shortest scan chains (Scan, above) and take scan_en from
+  the nearest standing scan flop.
 * Spare cells follow (Spare cells, above), and only the nets whose pins
   changed are routed again.
 * Repair. The ECO stage repairs slew, setup and hold at both corners with
-  every standing cell dont_touch and locked, and fails if one moved, changed
-  master or was removed, or if a violation remains.
+  every standing cell dont_touch and locked, with scan_en free for the
+  design rules, and fails if a standing cell moved, changed master or was
+  removed, or if a violation remains.
 
 The sign-off compares the final layout with the rebuilt start ([frozen] in
 signoff/acq_engine.toml), and its equivalence check compares the layout

@@ -31,4 +31,9 @@ r11_eco_stage             20fd3c6  ECO            +10.4    0        +5.3       -
 r12_in_range_selects      56abcea  GDS            +14.8    0        +7.0       0         0      86,805   -
 r13_release               bf36b9d  sign-off       +20.3    0        +6.9       0         0      86,805   14,074
 r14_release               ffb41d2  hand-off       +20.3    0        +6.9       0         0      86,805   14,074
+r15_release_1_0_1         82615ac  sign-off       +20.3    0        +6.9       0         0      86,805   14,074
+r16_eco_first             9b4f003  sign-off       -        -        -          0         0      -        -
+r17_eco_names             9419ad6  sign-off       -        -        -          0         0      -        -
+r18_release_1_1           e0a1bdb  hand-off       +20.3    0        +6.9       0         0      88,235   14,244
+r19_release_1_1           50b4a26  hand-off       +20.3    0        +6.9       0         0      88,235   14,244
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
