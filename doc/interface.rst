@@ -57,19 +57,20 @@ bits     configuration packet field
 31:0     payload
 =======  ==============================================
 
-======  ================  ==================================================
-opcode  packet            payload
-======  ================  ==================================================
-1       window start      [15:0] window start w, in acquisition samples
-2       frequency grid    [7:0] grid base m0, signed
-3       accumulation      [7:0] pass count C, [31:16] pass period P
-4       reference begin   ignored
-5       reference data    four samples: [31:24] first ... [7:0] fourth;
-                          in each byte [7:4] is I and [3:0] is Q, signed
-6       start             ignored
-7       threshold         [20:0] detection threshold T, unsigned
-other   none              ignored when idle, dropped and counted when busy
-======  ================  ==================================================
+=======  ================  ==================================================
+opcode   packet            payload
+=======  ================  ==================================================
+1        window start      [15:0] window start w, in acquisition samples
+2        frequency grid    [7:0] grid base m0, signed
+3        accumulation      [7:0] pass count C, [31:16] pass period P
+4        reference begin   ignored
+5        reference data    four samples: [31:24] first ... [7:0] fourth;
+                           in each byte [7:4] is I and [3:0] is Q, signed
+6        start             ignored
+7        threshold         [20:0] detection threshold T, unsigned
+0        no operation      ignored when idle and when busy; never counted
+8 to 15  none              ignored when idle, dropped and counted when busy
+=======  ================  ==================================================
 
 Configuration and data beats may interleave. Configuration packets are
 applied in beat order with the data, so a start packet marks the sample
@@ -113,6 +114,13 @@ Cases where requests meet
 case                                        outcome
 ==========================================  ==================================================
 configuration packet while busy             dropped and counted; registers keep their values
+no-operation packet (opcode 0), idle or     ignored: not counted, no status word, no register
+busy                                        changes
+no-operation packet in the cycle the last   no further status word; the engine goes idle as
+word of an acquisition or the status word   without the packet
+of a refused start is accepted
+packet of opcode 8 to 15 in that cycle      dropped and counted; a status word with the new
+                                            count follows
 reference load that starts during a run     the begin and data packets dropped during the run
 and ends after it                           leave the load incomplete; the next start is refused
                                             until a fresh begin and 384 data packets arrive

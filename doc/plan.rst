@@ -222,15 +222,22 @@ Busy and dropped packets
 
 The engine is busy from an accepted start until the last word that the start
 causes has been accepted on the result stream. Every configuration packet
-(any opcode, starts included) accepted while busy is dropped and counted. The
-count restarts at 0 with each start and saturates at 65535.
+with an opcode from 1 to 15 (starts included) accepted while busy is dropped
+and counted. The count restarts at 0 with each start and saturates at 65535.
+
+Opcode 0 is the no-operation packet, which a link may send between bursts to
+keep its flow control running. It is ignored when idle and when busy. It is
+never counted, never causes a status word and changes no register. Opcodes 8
+to 15 are ignored when idle and dropped and counted while busy.
 
 Each result or status word carries the count as it stood when the word was
 loaded into the output register, and the word does not change while
 out_valid is high. When the last word of an acquisition is accepted and the
 count has grown since that word was loaded, one further status word with the
 new count follows, and the rule repeats for it. So every start, refused or
-dropped, shows in some word.
+dropped, shows in some word. A no-operation packet accepted in the cycle in
+which the last word is accepted gives no further status word, while a packet
+of opcode 8 to 15 in that cycle gives one with the new count.
 
 Data beats are never dropped. in_ready falls only when accepting a data beat
 would overwrite a history sample that a pending offset still needs.

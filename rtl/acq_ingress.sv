@@ -94,7 +94,9 @@ module acq_ingress (
   assign data_valid = beat_valid & ~is_config;
   assign data = beat;
   assign config_idle = beat_valid & is_config & ~busy;
-  assign config_dropped = beat_valid & is_config & busy;
+  // Opcode 0 is the link's no-operation beat, which is never counted. The
+  // opcode is read from the beat itself, so the change needs no register.
+  assign config_dropped = beat_valid & is_config & busy & (beat[35:32] != 4'd0);
 
   assign start_reasons = {period_short, count_zero, ~reference_ready};
   assign start = config_idle && opcode_is[OP_START];
