@@ -116,11 +116,12 @@ case                                        outcome
 configuration packet while busy             dropped and counted; registers keep their values
 no-operation packet (opcode 0), idle or     ignored: not counted, no status word, no register
 busy                                        changes
-no-operation packet in the cycle the last   no further status word; the engine goes idle as
-word of an acquisition or the status word   without the packet
-of a refused start is accepted
-packet of opcode 8 to 15 in that cycle      dropped and counted; a status word with the new
-                                            count follows
+no-operation packet decoded in the cycle    no further status word; the engine goes idle as
+the last word of an acquisition or the      without the packet
+status word of a refused start is accepted
+(the packet accepted one cycle earlier)
+packet of opcode 8 to 15 decoded in that    dropped and counted; a status word with the new
+cycle                                       count follows
 reference load that starts during a run     the begin and data packets dropped during the run
 and ends after it                           leave the load incomplete; the next start is refused
                                             until a fresh begin and 384 data packets arrive

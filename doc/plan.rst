@@ -235,9 +235,10 @@ loaded into the output register, and the word does not change while
 out_valid is high. When the last word of an acquisition is accepted and the
 count has grown since that word was loaded, one further status word with the
 new count follows, and the rule repeats for it. So every start, refused or
-dropped, shows in some word. A no-operation packet accepted in the cycle in
-which the last word is accepted gives no further status word, while a packet
-of opcode 8 to 15 in that cycle gives one with the new count.
+dropped, shows in some word. A packet is decoded in the cycle after it is
+accepted on the input. A no-operation packet decoded in the cycle in which
+the last word is accepted gives no further status word, while a packet of
+opcode 8 to 15 decoded in that cycle gives one with the new count.
 
 Data beats are never dropped. in_ready falls only when accepting a data beat
 would overwrite a history sample that a pending offset still needs.

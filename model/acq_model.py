@@ -30,6 +30,12 @@ beats happen at positions.
   word of a start is accepted, a status word with the new dropped count
   follows if the count has grown since that word was loaded (and so on).
   The engine is idle again once the last such word is accepted.
+* In cycles, a hold ``{k: b}`` accepts word k in the cycle after beat b is
+  accepted, which is the cycle in which the engine decodes beat b.  If k is
+  a last word, a packet of opcode 1 to 15 at b gives the further status word
+  and a no-operation packet does not.
+* Opcode 0 is the no-operation packet.  It is never counted and changes
+  nothing, so it is never ambiguous either.
 
 Command line::
 
@@ -90,6 +96,7 @@ SHORT_MARGIN_DATA_BEATS = 64
 MARK = 0x800
 OP_WINDOW, OP_GRID, OP_ACCUM, OP_REF_BEGIN, OP_REF_DATA, OP_START = 1, 2, 3, 4, 5, 6
 OP_THRESHOLD = 7
+OP_NONE = 0
 
 # reset values
 RESET_W, RESET_M0, RESET_C, RESET_P = 0, -64, 1, 128
@@ -161,6 +168,10 @@ def start_packet():
 
 def threshold_packet(threshold):
     return config_beat(OP_THRESHOLD, threshold & E_SAT)
+
+
+def no_operation_packet(payload=0):
+    return config_beat(OP_NONE, payload)
 
 
 def reference_load(ref_i, ref_q):
@@ -447,6 +458,8 @@ def run_model(beats, lanes=LANES_DEFAULT, held_until=None, strict=False,
             continue
         opcode = (beat >> 32) & 0xF
         payload = beat & 0xFFFFFFFF
+        if opcode == OP_NONE:
+            continue
         if busy:
             dropped = min(dropped + 1, DROP_SAT)
             if opcode == OP_REF_DATA:
@@ -520,7 +533,9 @@ def run_model(beats, lanes=LANES_DEFAULT, held_until=None, strict=False,
 
     if strict:
         problems = []
-        cfg_beats = np.flatnonzero(cfg)
+        counted = [i for i in np.flatnonzero(cfg)
+                   if (beats[i] >> 32) & 0xF != OP_NONE]
+        cfg_beats = np.array(counted, dtype=np.int64)
         for first, span, why in uncertain:
             if first >= end:
                 continue

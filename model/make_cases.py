@@ -51,6 +51,7 @@ SEED_SATURATION = 1007
 SEED_MARKER_AND_GRID = 1008
 SEED_BACKPRESSURE = 1009
 SEED_THRESHOLD = 1010
+SEED_NO_OPERATION = 1011
 
 # margins in data beats
 IDLE_MARGIN = M.IDLE_MARGIN_DATA_BEATS      # 3072, after a run's last needed beat
@@ -84,6 +85,7 @@ class Case:
         self.copies = []              # (t0, complex (2, n) signal)
         self.refs = (np.zeros((3, 512), int), np.zeros((3, 512), int))
         self.extra_meta = []          # (value, comment) extra meta lines
+        self.holds = []               # (word, first order, last order)
 
     # -- configuration -------------------------------------------------------
     def cfg(self, *beats):
@@ -98,6 +100,17 @@ class Case:
             self.cfg(beats[0])
             self.refs = (ref_i, ref_q)
         self.cfg(*beats[1 + first:1 + last])
+
+    def hold(self, word, *beats):
+        """Packets that the bench offers only while result word `word` is held;
+        the word is accepted in the cycle after the last of them."""
+        first = len(self.configs)
+        self.cfg(*beats)
+        self.holds.append((word, first, len(self.configs) - 1))
+
+    def no_operation(self, n=1):
+        """n no-operation packets with random payloads."""
+        return [M.no_operation_packet(int(self.rng.integers(0, 1 << 32))) for _ in range(n)]
 
     def start(self):
         """Start packet here; returns (p, u0)."""
@@ -160,10 +173,12 @@ class Case:
         data = ((x[0] & 0xFFF) << 36) | ((x[1] & 0xFFF) << 24) \
             | ((x[2] & 0xFFF) << 12) | (x[3] & 0xFFF)
         beats = []
+        self.order_index = {}
         cfgs = sorted(self.configs, key=lambda c: (c[0], c[2]))
         ci = 0
         for t in range(n + 1):
             while ci < len(cfgs) and cfgs[ci][0] == t:
+                self.order_index[cfgs[ci][2]] = len(beats)
                 beats.append(cfgs[ci][1])
                 ci += 1
             if t < n:
@@ -174,6 +189,11 @@ class Case:
 
     def config_beat_indices(self):
         return [i for i, b in enumerate(self.beats) if M.is_config(b)]
+
+    def hold_beats(self):
+        """(word, first beat, last beat) of each hold, as beat indices."""
+        return [(word, self.order_index[first], self.order_index[last])
+                for word, first, last in self.holds]
 
 
 # ---------------------------------------------------------------------------
@@ -407,13 +427,14 @@ def case_saturation():
 
 
 def case_marker_and_grid():
-    # Margins: the markers dropped during the runs are 1,310 (run A) and 2,392
+    # Margins: the markers during the runs are 1,310 (run A) and 2,392
     # (run B) data beats before the run's last needed beat (clearly busy); the
     # grid and accumulation packets of run B come 3,072 data beats after run
     # A's last needed beat (clearly idle).
     c = Case("marker_and_grid", SEED_MARKER_AND_GRID,
              description="run A with m0 = -128 (peak at h = 0, m = -128) with a "
-                         "-2048 marker (opcode 0) dropped during it; an idle -2048 "
+                         "-2048 marker (opcode 0, no operation, not counted) during it; "
+                         "an idle -2048 "
                          "marker (opcode 0, ignored, samples lost, not counted as data) "
                          "right before run B's start; run B with m0 = 127, C = 2, "
                          "P = 200 (peak at h = 95, m = 222) with a -2048 marker "
@@ -426,7 +447,7 @@ def case_marker_and_grid():
     # segment-internal phase drift small
     c.copy(u0, 70, ri[1], rq[1], m=64, amp=200)
     c.mid_run(u0, 0.5)
-    c.marker(0)                              # dropped while busy: count 1
+    c.marker(0)                              # no operation while busy: not counted
     c.to_idle(u0)
     c.cfg(M.grid_packet(127), M.accum_packet(2, 200))
     c.data(100)
@@ -562,10 +583,91 @@ def case_threshold(thresholds=None):
     return c
 
 
+NO_OPERATION_BUSY = (1, 2, 4) + tuple(range(8, 16))
+
+
+def case_no_operation():
+    """No-operation packets (opcode 0) against packets that count.
+
+    Beat 0 is a no-operation packet, which the bench offers in the first
+    cycle after a reset, and more of them sit among the idle packets and the
+    reference load. Run A has them interleaved with packets of opcodes 1, 2,
+    4 and 8 to 15 while busy, so its words carry 11, and every opcode bit
+    alone is among the counted ones.
+
+    The bench holds six words and offers the packets of each hold only once
+    the word is held, and it accepts the word in the cycle after the last of
+    them, the cycle in which the engine decodes that packet. A no-operation
+    packet there gives no further word: the last word of run A (held over
+    five of them), and the status word of a refused start. A packet of
+    opcode 12 or 9 there gives a further status word with the new count: a
+    second refused start, and the last word of run B. That status word is
+    held over a start dropped among no-operation packets, so one more status
+    word follows, and that one is held over no-operation packets alone.
+
+    Margins: the busy packets sit at 40 % of each run; the holds of the last
+    words come 3,072 data beats after the run's last needed beat; every
+    other packet but a no-operation one comes 256 data beats after a refused
+    start or a held word's release.
+    """
+    c = Case("no_operation", SEED_NO_OPERATION,
+             description="no-operation packets (opcode 0) in the first cycle after reset, "
+                         "idle, among the reference load and while busy; run A with "
+                         "opcodes 1, 2, 4 and 8 to 15 dropped among them (words carry 11) "
+                         "and its last word accepted with a no-operation packet; refused "
+                         "starts whose status words are accepted with a no-operation "
+                         "packet and with opcode 12; run B whose last word is accepted "
+                         "with opcode 9, then a start dropped among no-operation packets "
+                         "while that status word is held")
+    ri, rq = random_refs(c.rng)
+    c.cfg(*c.no_operation(2))
+    load = M.reference_load(ri, rq)
+    for first in range(0, len(load), 64):
+        c.cfg(*load[first:first + 64], *c.no_operation())
+    c.cfg(M.window_packet(3), *c.no_operation(), M.grid_packet(-50), *c.no_operation())
+
+    # run A
+    p, u0 = c.start()
+    c.copy(u0, 3 + 40, ri[1], rq[1], m=-20, amp=170)        # o = 40, h = 30
+    c.mid_run(u0, 0.4, w=3)
+    for opcode in NO_OPERATION_BUSY:
+        c.cfg(*c.no_operation(), M.config_beat(opcode, int(c.rng.integers(0, 1 << 32))))
+    c.cfg(*c.no_operation(2))
+    c.to_idle(u0, w=3)
+    c.hold(7, *c.no_operation(5))                            # no further word
+
+    # refused starts
+    c.data(REFUSAL_GAP)
+    c.cfg(M.accum_packet(0, 128), *c.no_operation())
+    c.start()                                                # word 8
+    c.data(REFUSAL_GAP)
+    c.hold(8, *c.no_operation(3))                            # no further word
+    c.data(REFUSAL_GAP)
+    c.start()                                                # word 9
+    c.data(REFUSAL_GAP)
+    c.hold(9, *c.no_operation(2), M.config_beat(12))         # word 10 carries 1
+
+    # run B
+    c.data(REFUSAL_GAP)
+    c.cfg(M.accum_packet(1, 128), *c.no_operation(), M.window_packet(9), M.grid_packet(-70))
+    p, u0 = c.start()
+    c.copy(u0, 9 + 75, ri[2], rq[2], m=-5, amp=170)         # o = 75, h = 65
+    c.mid_run(u0, 0.4, w=9)
+    c.cfg(*c.no_operation(4))
+    c.to_idle(u0, w=9)
+    c.hold(18, *c.no_operation(2), M.config_beat(9))         # word 19 carries 1
+    c.data(REFUSAL_GAP)
+    c.hold(19, *c.no_operation(2), M.start_packet(), *c.no_operation(2))  # word 20 carries 2
+    c.data(REFUSAL_GAP)
+    c.hold(20, *c.no_operation(3))                           # no further word
+    c.data(TAIL)
+    return c
+
+
 CASES = [case_workload, case_window_starts, case_reference_realign,
          case_refused_starts, case_reset_after, case_random_start,
          case_saturation, case_marker_and_grid, case_backpressure,
-         case_threshold]
+         case_threshold, case_no_operation]
 
 
 # ---------------------------------------------------------------------------
@@ -637,7 +739,7 @@ def check_case(c, words, det):
         assert len(words) == 16
         assert f[0]["freq"] == -128 and f[0]["offset"] == 70
         assert f[8]["freq"] == 127 + 32 * M.LANES_DEFAULT - 1 and f[8]["offset"] == 33
-        assert all(x["dropped"] == 1 for x in f)
+        assert [x["dropped"] for x in f] == [0] * 8 + [1] * 8
     elif name == "backpressure":
         assert len(words) == 10
         assert all(x["dropped"] == 1 for x in f[:8])
@@ -658,6 +760,42 @@ def check_case(c, words, det):
         assert between | above == (1 << 14) - 1
         assert runs[3][3]["energy"] > M.E_SAT - (1 << 14)
         assert len(set(x["offset"] for x in runs[3])) == 1
+    elif name == "no_operation":
+        check_no_operation(c, words, det)
+
+
+def check_no_operation(c, words, det):
+    f = [M.decode_word(w) for w in words]
+    beats = c.beats
+    assert len(words) == 21
+    run_a, run_b = f[:8], f[11:19]
+    assert not any(x["status"] for x in run_a + run_b)
+    assert [x["dropped"] for x in run_a] == [len(NO_OPERATION_BUSY)] * 8
+    assert [x["dropped"] for x in run_b] == [0] * 8
+    assert run_a[0]["offset"] == 40 and run_a[0]["root"] == 1 and abs(run_a[0]["freq"] + 20) <= 2
+    assert run_b[0]["offset"] == 75 and run_b[0]["root"] == 2 and abs(run_b[0]["freq"] + 5) <= 2
+    assert [(x["refused"], x["reasons"], x["dropped"]) for x in f[8:10]] == [(1, 2, 0)] * 2
+    assert [(x["status"], x["refused"], x["dropped"]) for x in (f[10], f[19], f[20])] \
+        == [(1, 0, 1), (1, 0, 1), (1, 0, 2)]
+
+    # beat 0, and every opcode bit alone among the busy packets of run A
+    assert M.is_config(beats[0]) and (beats[0] >> 32) & 0xF == M.OP_NONE
+    run = det["starts"][0]
+    busy = {(b >> 32) & 0xF for b in beats[run["beat"] + 1:run["end_beat"]] if M.is_config(b)}
+    assert {M.OP_NONE, 1, 2, 4, 8} <= busy
+
+    # The packet that releases each hold decides the words that follow: the
+    # other kind of packet there gives other words.
+    holds = c.hold_beats()
+    assert [word for word, _, _ in holds] == [7, 8, 9, 18, 19, 20]
+    for word, first, last in holds:
+        held = {k: b for k, b in det["held"].items() if k <= word}
+        opcode = (beats[last] >> 32) & 0xF
+        swapped = list(beats[:last + 1])
+        swapped[last] = M.config_beat(9 if opcode == M.OP_NONE else M.OP_NONE)
+        assert M.run_model(beats[:last + 1], held_until=held) \
+            != M.run_model(swapped, held_until=held), word
+        assert all(M.is_config(b) for b in beats[first:last + 1])
 
 
 # ---------------------------------------------------------------------------
@@ -678,7 +816,17 @@ def write_case(c, outdir):
                         (hold_beat, "line 4: hold that word (out_ready low while it is "
                                     "offered) until input beat of this index (0-based, "
                                     "a start packet) has been accepted, then accept it")]
+    if c.holds:
+        holds = c.hold_beats()
+        held = {word: last for word, _, last in holds}
+        c.extra_meta = [(len(holds), "line 3: number of holds H; then three lines a hold: the "
+                                     "result word to hold (0-based), the first input beat "
+                                     "offered only while that word is held, and the beat "
+                                     "whose acceptance releases the word for the next cycle")]
+        for hold in holds:
+            c.extra_meta += [(value, "") for value in hold]
     words, det = M.run_model(beats, held_until=held, strict=True, details=True)
+    det["held"] = held
     check_case(c, words, det)
     hdr = HEADER % c.name
     with open(os.path.join(outdir, c.name + ".beats.hex"), "w") as f:
@@ -690,7 +838,7 @@ def write_case(c, outdir):
     with open(os.path.join(outdir, c.name + ".meta.hex"), "w") as f:
         f.write(hdr + "\n")
         f.write("// line 1: number of beats; line 2: number of expected words")
-        f.write("".join("; " + cm for _, cm in c.extra_meta) + "\n")
+        f.write("".join("; " + cm for _, cm in c.extra_meta if cm) + "\n")
         f.write("%08x\n%08x\n" % (len(beats), len(words)))
         f.writelines("%08x\n" % v for v, _ in c.extra_meta)
     return beats, words, det

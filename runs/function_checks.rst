@@ -118,3 +118,124 @@ not shown in full, and it no longer stands. The spurious load reads and
 writes the banks whenever the fill buffer's pass flags say a middle or last
 pass, and the closing reset of every run leaves them so after a run with
 two or more passes, so the idle check catches it from any start state.
+
+No-operation packets
+--------------------
+
+Commit e7f2776 makes opcode 0 a no-operation packet: the ingress leaves it
+out of ``config_dropped``, so it is never counted and never causes a further
+status word. The model follows, and the new case no_operation (13,938 beats,
+21 words, six holds) is played in the backpressure run after a second
+reset, since the bench has no run to spare. backpressure is the shortest
+single run (31,064 cycles), and the case takes it to 91,244 cycles. The
+holds let a packet reach the decode in the very cycle in which a last word
+is accepted (testbench notes, Runs).
+
+The old rule is the ingress of release 1.1 (``git show
+50b4a26:rtl/acq_ingress.sv``). We put it in a copy of the RTL of commit
+e7f2776 and ran the twelve runs with the bench, model and cases of this
+change. Ten pass. marker_and_grid fails on word 0 (dropped 0/1), since its
+opcode 0 marker during run A is now not counted, and backpressure passes its
+own case and then fails in no_operation::
+
+    case backpressure done at cycle 31064: 6894 beats, 10 words
+    case no_operation: 13938 beats, 21 result words
+    first beat of no_operation accepted 3 cycles after rst_n rose
+    word 0 of no_operation at cycle 58431
+      expected 0001544a3d88000b: status 0 refused 0 saturated 0 rank 0 energy 2722 offset 40 frequency -20 root 1 detected 0 reasons 000 dropped 11
+      received 0001544a3d880018: status 0 refused 0 saturated 0 rank 0 energy 2722 offset 40 frequency -20 root 1 detected 0 reasons 000 dropped 24
+      mismatch (expected/received): dropped 11/24
+    %Error: acq_engine_tb.sv:72: Assertion failed in acq_engine_tb.fail: case no_operation: result word 0 of no_operation mismatches
+
+A copy of the bench that logs every word instead of stopping shows all 21
+words differ, and one extra status word follows. The result words of run A
+carry 24 for 11 and those of run B 4 for 0, and every status word carries a
+larger count. Words 8 and 9 also differ in refused and reasons: the old RTL
+was still sending further status words when the refused starts came, so it
+dropped them. With the new RTL all twelve runs pass, and the backpressure
+run prints::
+
+    case no_operation done at cycle 91244: 13938 beats, 21 words
+    case no_operation: 6 held words, each accepted in the cycle after its beat
+
+The only existing words to change are those of marker_and_grid's run A:
+words 0 to 7 carry dropped 0 where they carried 1, because the opcode 0
+marker dropped during that run is no longer counted. Its beats are
+unchanged, but for the description in the file's header. Every other case
+is regenerated bit for bit, and ``make_cases.py --check`` passes.
+
+``signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit e7f2776 with this change::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        15 of 15 items passed, 43 s
+    PASS  coverage     3 of 3 items passed, 47 s
+    PASS  mutants      2 of 2 items passed, 362 s
+            note: survivor 100 (control): rtl/acq_lane.sv:310: 'store_offset == 7'd127' stuck at 0, in the logic of g_lane[0].u_lane.u_best.final_bin
+    figures: bench_cycles_per_offset=192
+
+=====================================  ==============  ==============
+figure                                 before          after
+=====================================  ==============  ==============
+backpressure run, cycles               31,064          91,244
+all twelve runs, cycles                2,921,148       2,981,328
+backpressure run, synthesized netlist  19.8 s          66.3 to 67.1 s
+coverage, lines/branches               99.5% / 99.5%   99.5% / 99.5%
+mutants, all                           30 of 30        30 of 30
+mutants, control                       19 of 20        19 of 20
+=====================================  ==============  ==============
+
+The sign-off's RTL runs take 12.7 s in all (backpressure 0.38 s). The
+synthesized netlist's times are our own simulation of the backpressure run
+(synthesis of this RTL, kit cell models, no delays), from a start of zeros
+and from a random start. It is not the sign-off's build, so only the ratio
+counts. The control survivor is the known one of lane 0's final-bin flag. The sign-off's draw did not land on the new term,
+so we wrote our own mutants of the changed logic in copies of the RTL and
+ran the bench on each, in the backpressure run and with no_operation
+played alone after reset:
+
+=================================================  =====================================================
+mutant                                             verdict
+=================================================  =====================================================
+bit 32 left out of the opcode compare              caught by no_operation: word 0 carries 10, not 11
+                                                   (opcode 1 taken as no operation)
+bit 33 left out                                    caught by no_operation (10 for 11, opcode 2); in the
+                                                   backpressure run the backpressure case catches it
+                                                   first, as its dropped grid packet has opcode 2
+bit 34 left out                                    caught by no_operation (10 for 11, opcode 4)
+bit 35 left out                                    caught by no_operation (10 for 11, opcode 8)
+opcode term removed (the old RTL)                  caught by no_operation (24 for 11) and marker_and_grid
+``|opcode_is`` in place of the compare             caught by no_operation (3 for 11): opcodes 8 to 15
+                                                   are no longer counted
+compare inverted (only opcode 0 counted)           caught by no_operation (13 for 11), and first by
+                                                   backpressure
+low nibble of the payload compared instead         caught by no_operation (23 for 11), and first by
+                                                   backpressure
+term on the count's own enable in control, so      caught by no_operation only through its holds:
+that the further-word compare still counts a       word 8 is a status word with dropped 11 where the
+no-operation packet                                refused start's word is due, as the no-operation
+                                                   packet that releases word 7 asks for a further word
+term on the further-word compare only, so that     caught by no_operation (24 for 11)
+the count takes every packet
+=================================================  =====================================================
+
+The count's enable mutant shows only in the cycle-exact holds. With the
+bench changed to accept each held word one cycle late, the mutant passes,
+and the true bench's own check fails that change::
+
+    case no_operation: word 7 is accepted at cycle 28267, not in the cycle after beat 6131 (cycle 28265)
+
+The meta file's holds are checked too: with the second hold naming word 7
+again, the run stops before any beat is offered (``hold 1 of
+tests/cases/no_operation.meta.hex (word 7, beats 6647 to 6649) is out of
+order``).
+
+Not run: the sign-off's gate-level check, which needs the layout that this
+change does not rebuild. On the routed netlist the case adds 60,180 cycles
+to one run, about 46 s at the 0.76 ms a cycle of run r18's
+reset_mid_traffic, so about 3 minutes over the four starts of the final
+netlist, and the backpressure run stays far shorter than saturation.
+
+Note that commit e7f2776 itself fails marker_and_grid on word 0, since it
+changed the RTL without the model and the cases.

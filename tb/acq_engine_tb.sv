@@ -5,7 +5,8 @@ module acq_engine_tb;
   // LIMITS
   localparam int BEATS_MAX       = 1 << 18;
   localparam int WORDS_MAX       = 1 << 12;
-  localparam int META_MAX        = 16;
+  localparam int META_MAX        = 32;
+  localparam int HOLDS_MAX       = 8;     // exact holds of a case, three meta lines each
   localparam int RESET_CYCLES    = 16;
   localparam int DRAIN_CYCLES    = 2000;
   localparam int NOMINAL_SPACING = 48;    // cycles per beat at 30.72 Msps
@@ -67,7 +68,10 @@ module acq_engine_tb;
   task automatic fail(string message);
     if (!failed) begin
       failed = 1'b1;
-      $error("%s", message);
+      if (case_name != "")
+        $error("case %s: %s", case_name, message);
+      else
+        $error("%s", message);
       $display("BENCH FAIL");
       $finish;
     end
@@ -150,11 +154,30 @@ module acq_engine_tb;
   int hold_word      = -1;
   int held_beat      = -1;
   int words_accepted = 0;
+  int in_index       = 0;               // beat on in_data
+
+  // Exact holds: word hold_words[h] is held, beats hold_first[h] to
+  // hold_last[h] are offered only once it is held, and the word is accepted
+  // in the cycle after hold_last[h] is, the cycle in which the engine decodes
+  // that beat.
+  int     hold_count    = 0;
+  int     hold_next     = 0;
+  int     hold_words [HOLDS_MAX];
+  int     hold_first [HOLDS_MAX];
+  int     hold_last  [HOLDS_MAX];
+  longint release_cycle = -1;
+  int     releases_met  = 0;
 
   function automatic bit may_offer(int index);
     if (index == held_beat && hold_word >= 0)
       return out_valid && !out_ready && words_accepted == hold_word;
+    if (hold_next < hold_count && index == hold_first[hold_next])
+      return out_valid && !out_ready && words_accepted == hold_words[hold_next];
     return 1'b1;
+  endfunction
+
+  function automatic bit releasing();
+    return hold_next < hold_count && in_valid && in_ready && in_index == hold_last[hold_next];
   endfunction
 
   always @(posedge clk) begin
@@ -175,6 +198,7 @@ module acq_engine_tb;
       end else if (next_beat < beat_count && may_offer(next_beat)) begin
         in_valid <= 1'b1;
         in_data  <= beats[next_beat];
+        in_index <= next_beat;
       end else begin
         in_valid <= 1'b0;
       end
@@ -195,6 +219,8 @@ module acq_engine_tb;
     endcase
     if (hold_word >= 0 && after == hold_word)
       out_ready <= 1'b0;
+    if (hold_next < hold_count && after == hold_words[hold_next])
+      out_ready <= releasing();
   end
 
   // CHECKS
@@ -254,6 +280,21 @@ module acq_engine_tb;
         end
         words_accepted <= words_accepted + 1;
         offsets_done <= 1'b1;
+      end
+
+      // exact holds
+      if (releasing()) begin
+        if (!(out_valid && !out_ready && words_accepted == hold_words[hold_next]))
+          fail($sformatf("beat %0d is accepted at cycle %0d while word %0d is not held",
+                         in_index, cycle, hold_words[hold_next]));
+        release_cycle <= cycle;
+      end
+      if (hold_next < hold_count && out_valid && out_ready && words_accepted == hold_words[hold_next]) begin
+        if (release_cycle != cycle - 1)
+          fail($sformatf("word %0d is accepted at cycle %0d, not in the cycle after beat %0d (cycle %0d)",
+                         words_accepted, cycle, hold_last[hold_next], release_cycle));
+        releases_met <= releases_met + 1;
+        hold_next    <= hold_next + 1;
       end
 
       // accepted beats
@@ -672,8 +713,12 @@ module acq_engine_tb;
     foreach (meta[i])
       meta[i] = '1;
     $readmemh({base, ".meta.hex"}, meta);
-    beat_count = meta[0];
-    word_count = meta[1];
+    beat_count    = meta[0];
+    word_count    = meta[1];
+    hold_count    = 0;
+    hold_next     = 0;
+    releases_met  = 0;
+    release_cycle = -1;
     if (beat_count <= 0 || beat_count >= BEATS_MAX || word_count < 0 || word_count >= WORDS_MAX) begin
       fail($sformatf("%s.meta.hex gives %0d beats and %0d words", base, beat_count, word_count));
       return;
@@ -716,6 +761,11 @@ module acq_engine_tb;
     repeat (DRAIN_CYCLES)
       @(negedge clk);
     $display("case %s done at cycle %0d: %0d beats, %0d words", case_name, cycle, next_beat, words_accepted);
+    if (hold_count > 0 && releases_met != hold_count)
+      fail($sformatf("%0d of the %0d held words were accepted in the cycle after their beat",
+                     releases_met, hold_count));
+    else if (hold_count > 0)
+      $display("case %s: %0d held words, each accepted in the cycle after its beat", case_name, releases_met);
   endtask
 
   task automatic reset_engine();
@@ -843,6 +893,7 @@ module acq_engine_tb;
     gap_left       = 0;
     in_valid       = 1'b1;
     in_data        = beats[0];
+    in_index       = 0;
     source_on      = 1'b1;
 
     waited = 0;
@@ -874,6 +925,31 @@ module acq_engine_tb;
     $display("start packet %0d accepted at cycle %0d while word %0d is held", held_beat, cycle, hold_word);
     hold_word = -1;
     held_beat = -1;
+  endtask
+
+  // EXACT HOLDS
+  // Meta line 3 gives the number of holds, and three lines each follow: the
+  // word, the first beat offered only while it is held, and the beat after
+  // which it is accepted. Holds come in word order.
+  task automatic take_holds();
+    int count;
+    count = int'(meta[2]);
+    if (meta[2] == '1 || count < 1 || count > HOLDS_MAX || 3 + 3 * count > META_MAX) begin
+      fail($sformatf("tests/cases/%s.meta.hex gives no holds", case_name));
+      return;
+    end
+    for (int h = 0; h < count; h++) begin
+      hold_words[h] = int'(meta[3 + 3 * h]);
+      hold_first[h] = int'(meta[4 + 3 * h]);
+      hold_last[h]  = int'(meta[5 + 3 * h]);
+      if (hold_first[h] <= next_beat || hold_first[h] > hold_last[h] || hold_last[h] >= beat_count
+          || hold_words[h] >= word_count || (h > 0 && hold_words[h] <= hold_words[h - 1])) begin
+        fail($sformatf("hold %0d of tests/cases/%s.meta.hex (word %0d, beats %0d to %0d) is out of order",
+                       h, case_name, hold_words[h], hold_first[h], hold_last[h]));
+        return;
+      end
+    end
+    hold_count = count;
   endtask
 
   // MAIN
@@ -913,7 +989,14 @@ module acq_engine_tb;
         finish_case();
       end
       "backpressure": begin
+        // The no_operation case follows the second reset, as the bench has
+        // no run to spare. Its first beat, a no-operation packet, is offered
+        // as rst_n rises.
         backpressure();
+        finish_case();
+        restart("no_operation");
+        take_holds();
+        ready_mode = READY_HIGH;
         finish_case();
       end
       "reset_mid_traffic": begin

@@ -369,6 +369,92 @@ def test_detected_bit_of_status_words():
     assert words == [M.status_word(0, True, M.REASON_PERIOD)]
 
 
+# ---------------------------------------------------------------------------
+# No-operation packets
+# ---------------------------------------------------------------------------
+
+def _no_operation(seed):
+    return M.no_operation_packet(int(np.random.default_rng(seed).integers(0, 1 << 32)))
+
+
+def _one_run(busy_packets=(), idle_packets=()):
+    """Reference load, the idle packets, a start, the busy packets after 100
+    data beats, and the rest of the run."""
+    ri, rq = _refs()
+    data = _copy_data(ri, rq)
+    beats = M.reference_load(ri, rq) + list(idle_packets) + [M.start_packet()] \
+        + data[:100] + list(busy_packets) + data[100:] + _data(600)
+    return beats
+
+
+def test_no_operation_is_never_counted():
+    plain = M.run_model(_one_run())
+    assert [w & 0xFFFF for w in plain] == [0] * 8
+    idle = [_no_operation(k) for k in range(4)]
+    busy = [_no_operation(k + 10) for k in range(6)]
+    assert M.run_model(_one_run(busy, idle)) == plain
+    # every opcode but 0 is counted while busy, each opcode bit alone included
+    for opcode in range(1, 16):
+        words = M.run_model(_one_run([M.config_beat(opcode, 0x5a5a5a5a)] + busy))
+        assert [w & 0xFFFF for w in words] == [1] * 8, opcode
+
+
+def test_no_operation_changes_no_register():
+    # payloads that other opcodes would take as w, m0, C and P, a threshold
+    # or reference data
+    payloads = [5, 0x7f, 0x00800003, 1, 0x12345678, 0xffffffff]
+    head = [M.no_operation_packet(p) for p in payloads]
+    ri, rq = _refs()
+    load = M.reference_load(ri, rq)
+    interleaved = [b for pair in zip(load, [M.no_operation_packet(k) for k in range(len(load))])
+                   for b in pair]
+    data = _copy_data(ri, rq)
+    plain = M.run_model(load + [M.start_packet()] + data)
+    assert M.run_model(head + interleaved + head + [M.start_packet()] + data) == plain
+
+
+def test_packet_at_the_last_word():
+    run = _one_run()
+    last = len(run) - 1
+    tail = _data(300)
+    for packet, extra in ((_no_operation(1), []), (M.config_beat(9), [M.status_word(1)])):
+        words = M.run_model(run + [packet] + tail, held_until={7: last + 1})
+        assert words == M.run_model(run) + extra
+    # noops while the last word is held, and a start dropped among them
+    packets = [_no_operation(2), _no_operation(3), M.start_packet(), _no_operation(4)]
+    words = M.run_model(run + packets + tail, held_until={7: last + 4})
+    assert words == M.run_model(run) + [M.status_word(1)]
+    # the further status word held in turn, and a noop as it is accepted
+    packets = [M.config_beat(12)] + tail + [_no_operation(5), _no_operation(6)]
+    words = M.run_model(run + packets + tail,
+                        held_until={7: last + 1, 8: last + 2 + len(tail) + 1})
+    assert words == M.run_model(run) + [M.status_word(1)]
+
+
+def test_packet_at_a_refused_status_word():
+    head = [M.start_packet(), _no_operation(7)]
+    assert M.run_model(head + _data(5), held_until={0: 1}) \
+        == [M.status_word(0, True, M.REASON_REF)]
+    head = [M.start_packet(), _no_operation(8), M.config_beat(15)]
+    assert M.run_model(head + _data(5), held_until={0: 2}) \
+        == [M.status_word(0, True, M.REASON_REF), M.status_word(1)]
+
+
+def test_no_operation_is_never_ambiguous():
+    run = _one_run()
+    last = len(run) - 1
+    # right after the run and right after a refused start
+    M.run_model(run[:last - 500] + [_no_operation(9)] + run[last - 500:], strict=True)
+    M.run_model([M.start_packet(), _no_operation(10)] + _data(100), strict=True)
+    late = run[:last - 500] + [M.config_beat(9)] + run[last - 500:]
+    try:
+        M.run_model(late, strict=True)
+    except M.AmbiguousCase:
+        pass
+    else:
+        raise AssertionError("a packet of opcode 9 just after the run is not flagged")
+
+
 if __name__ == "__main__":
     passed = 0
     failed = 0
