@@ -7,7 +7,7 @@ NETLIST := $(SYNTH_DIR)/acq_engine.v
 
 # Stages that 'make' builds by default. The layout's make include adds its own.
 STAGES := synth
-LAYOUT_STAGES := patch eco final
+LAYOUT_STAGES := metal final
 
 .DEFAULT_GOAL := all
 .PHONY: all synth clean FORCE $(LAYOUT_STAGES)
@@ -22,7 +22,6 @@ include tools/tools.mk
 include flow/release.mk
 -include flow/flow.mk
 include flow/handoff.mk
-include tools/eco.mk
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs rather than on their dates. The stamp is rewritten, and so becomes newer
@@ -63,7 +62,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
-signoff: final
+signoff: final $(NETLIST)
 	@status=0; \
 	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -1,4 +1,4 @@
-set stage_input 5_1_eco.odb
+set stage_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_1_eco.odb"}]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] steps.tcl]

@@ -3,6 +3,7 @@ LAYOUT_DIR ?= $(or $(BUILD),build)/layout
 FUNC_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT := $(abspath $(LAYOUT_DIR))
 LAYOUT_LOGS := $(LAYOUT)/logs
@@ -29,17 +30,15 @@ MACRO_HALO_X = 1.08
 MACRO_HALO_Y = 0.54
 TAP_DISTANCE = 25
 
-# Patch
-# New flops are clocked in clusters of this span (um, x plus y), each through a leaf buffer
-# of its own.
-ECO_CLOCK_SPAN = 20
-# New logic meets each standing register or macro output through a buffer of this kind.
-ECO_TAP_BUFFER = BUFx2_ASAP7_75t_L
+# Metal patch
+# The gate-level patch of release 1.2, built from the spare cells of release 1.1.
+METAL_PATCH = eco/no_operation.patch
 
 # Spare cells
-# Clusters of this mix (cell:count) and flavour, with their tie cells, are placed on a grid
-# of candidate sites of this pitch (um) until every register has a cluster within the
-# reach (um). The check allows SPARE_BOUND um from a register to the nearest spare cell.
+# Release 1.1 placed clusters of this mix (cell:count) and flavour, with their tie cells,
+# on a grid of candidate sites of this pitch (um) until every register had a cluster
+# within the reach (um). The check allows SPARE_BOUND um from a register to the nearest
+# unused spare cell.
 SPARE_CELLS = INVx2:6 BUFx2:4 NAND2x1:5 NOR2x1:5 AOI21x1:3 OAI21x1:3 AOI22x1:2 OAI22x1:2 AO22x1:4 SDFHx1:4
 SPARE_TIES = TIEHIx1 TIELOx1
 SPARE_VT = R
@@ -49,18 +48,10 @@ SPARE_BOUND = 50
 SPARE_SETTINGS = SPARE_CELLS SPARE_TIES SPARE_VT SPARE_REACH SPARE_PITCH
 SPARE_CHECK_OPTIONS = --cells '$(SPARE_CELLS)' --vt $(SPARE_VT) --reach $(SPARE_BOUND)
 
-# Repair
-SLEW_MARGIN = 10
-CAP_MARGIN = 10
-SETUP_MARGIN = 0
-HOLD_MARGIN = 5
-
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION LANE_PITCH LANE_CHANNEL_MIN BANK_Y BAND_STORE_X \
   CLOCK_PIN_X RESET_PIN_Y STREAM_PIN_SPAN SCAN_PIN_SPAN HOLD_CELLS HOLD_BUFFER REPAIR_GROWTH \
   MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE
-PATCH_SETTINGS = ECO_CLOCK_SPAN ECO_TAP_BUFFER $(SPARE_SETTINGS)
-ECO_SETTINGS = HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
-LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(PATCH_SETTINGS) $(ECO_SETTINGS)
+LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(SPARE_SETTINGS)
 
 # ENVIRONMENT OF THE STAGES
 $(LAYOUT)/%: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -80,30 +71,27 @@ stamp_words = $(foreach name,$(1),$(name)=$($(name)))
 
 # The checks, the GDS and the pictures are stamped on their scripts in the same way.
 $(LAYOUT)/6_picture.sha: STAMP_FILES = flow/picture.tcl flow/kit.tcl
-$(LAYOUT)/5_1_checks.sha: STAMP_FILES = scripts/check_slices.py
 $(LAYOUT)/6_checks.sha: STAMP_FILES = scripts/check_slices.py scripts/check_floorplan.py scripts/check_spares.py
 $(LAYOUT)/6_checks.sha: STAMP_WORDS = $(call stamp_words,$(LAYOUT_SETTINGS) SPARE_BOUND)
 $(LAYOUT)/6_clock.sha: STAMP_FILES = scripts/check_clock_tree.py scripts/clock_arrivals.tcl \
   flow/kit.tcl flow/sram_drivers.tcl constraints/func.sdc constraints/shift.sdc
 $(LAYOUT)/6_gds.sha: STAMP_FILES = flow/gds.py
-$(LAYOUT)/6_picture.sha $(LAYOUT)/5_1_checks.sha $(LAYOUT)/6_clock.sha $(LAYOUT)/6_gds.sha: STAMP_WORDS =
+$(LAYOUT)/6_picture.sha $(LAYOUT)/6_clock.sha $(LAYOUT)/6_gds.sha: STAMP_WORDS =
 
-# FUNCTIONAL ECO
-# The patch is derived from the synthesized netlists of release 1.0 and of the present
-# RTL (see tools/), and built into the release 1.0 layout, whose standing cells keep
-# their masters and places. The chain list and the slice map follow the start's.
-ECO_DIR := $(LAYOUT)/eco
-ECO_PATCH := $(ECO_DIR)/patch.tcl
+# METAL-ONLY ECO
+# Release 1.2 is the release 1.1 layout with the patch made in metal on its spare cells.
+# Every cell keeps its master and place, fill included, and the chain list and the slice
+# map are the start's. A miss of the patch's paths stops the stage unless the sign-off's
+# pending list carries the slack check.
+START_LAYOUT := $(RELEASE_1.1_LAYOUT)
+METAL_MISS_LISTED := $(if $(shell grep -s '^acq_engine:slack' signoff/pending),1,0)
 
-$(LAYOUT)/5_0_patch.sha: $(ECO_PATCH)
-$(LAYOUT)/5_0_patch.sha: STAMP_FILES = $(ECO_PATCH) $(RELEASE_CHECKED) flow/setup.tcl flow/steps.tcl \
-  flow/patch.tcl flow/spares.tcl
-$(LAYOUT)/5_0_patch.sha: STAMP_WORDS = $(call stamp_words,$(PATCH_SETTINGS))
-$(LAYOUT)/5_1_eco.sha: $(LAYOUT)/5_0_patch.sha
-$(LAYOUT)/5_1_eco.sha: STAMP_FILES = $(LAYOUT)/5_0_patch.sha flow/eco.tcl flow/steps.tcl
-$(LAYOUT)/5_1_eco.sha: STAMP_WORDS = $(call stamp_words,$(ECO_SETTINGS) ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS)
-$(LAYOUT)/6_final.sha: $(LAYOUT)/5_1_eco.sha
-$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_1_eco.sha flow/final.tcl flow/steps.tcl
+$(LAYOUT)/5_2_metal.sha: $(RELEASE_1.1_CHECKED)
+$(LAYOUT)/5_2_metal.sha: STAMP_FILES = $(RELEASE_1.1_CHECKED) $(METAL_PATCH) flow/setup.tcl flow/steps.tcl \
+  flow/metal.tcl
+$(LAYOUT)/5_2_metal.sha: STAMP_WORDS = $(call stamp_words,METAL_PATCH METAL_MISS_LISTED)
+$(LAYOUT)/6_final.sha: $(LAYOUT)/5_2_metal.sha
+$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_2_metal.sha flow/final.tcl flow/steps.tcl
 $(LAYOUT)/6_final.sha: STAMP_WORDS =
 
 # STAGES
@@ -117,27 +105,21 @@ define run_stage
 	echo "layout: $(notdir $(basename $@)) in $$(( $$(date +%s) - start )) s"
 endef
 
-$(LAYOUT)/5_0_patch.odb: export ECO_START = $(RELEASE_LAYOUT)/6_final.odb
-$(LAYOUT)/5_0_patch.odb: export ECO_START_CHAINS = $(RELEASE_LAYOUT)/scan_chains.txt
-$(LAYOUT)/5_0_patch.odb: export ECO_PATCH := $(ECO_PATCH)
-$(LAYOUT)/5_0_patch.odb: $(LAYOUT)/5_0_patch.sha $(RELEASE_LAYOUT)/6_final.odb
-	$(call run_stage,flow/patch.tcl)
-	@head -n 3 $(LAYOUT)/reports/5_0_patch.rpt
-$(LAYOUT)/5_1_eco.odb: export ECO_SETUP_OPTIONS := $(ECO_SETUP_OPTIONS)
-$(LAYOUT)/5_1_eco.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
-$(LAYOUT)/5_1_eco.odb: $(LAYOUT)/5_1_eco.sha $(LAYOUT)/5_0_patch.odb
-	$(call run_stage,flow/eco.tcl)
-	@head -n 1 $(LAYOUT)/reports/5_1_eco.rpt
-$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_1_eco.odb
+$(LAYOUT)/5_2_metal.odb: private export METAL_START = $(START_LAYOUT)/6_final.odb
+$(LAYOUT)/5_2_metal.odb: private export METAL_PATCH := $(abspath $(METAL_PATCH))
+$(LAYOUT)/5_2_metal.odb: private export METAL_MISS_LISTED := $(METAL_MISS_LISTED)
+$(LAYOUT)/5_2_metal.odb: $(LAYOUT)/5_2_metal.sha $(START_LAYOUT)/6_final.odb
+	$(call run_stage,flow/metal.tcl)
+	@head -n 3 $(LAYOUT)/reports/5_2_metal.rpt
+$(LAYOUT)/6_final.odb: private export FINAL_INPUT = 5_2_metal.odb
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_2_metal.odb
 	$(call run_stage,flow/final.tcl)
 
-# The DEF files, the netlists, the chain list and the reports come with their stage's
-# database, and the slice map with the start.
-$(LAYOUT)/5_0_patch.def $(LAYOUT)/scan_chains.txt $(LAYOUT)/standing_cells.txt \
-  $(LAYOUT)/reports/5_0_patch_drc.rpt: $(LAYOUT)/5_0_patch.odb
-$(LAYOUT)/5_1_eco.def $(LAYOUT)/reports/5_1_eco_drc.rpt $(LAYOUT)/reports/5_1_eco.rpt: $(LAYOUT)/5_1_eco.odb
+# The DEF files, the netlists and the reports come with their stage's database, and the
+# chain list and the slice map with the start.
+$(LAYOUT)/5_2_metal.def $(LAYOUT)/reports/5_2_metal.rpt $(LAYOUT)/reports/5_2_metal_drc.rpt: $(LAYOUT)/5_2_metal.odb
 $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/reports/6_timing.rpt: $(LAYOUT)/6_final.odb
-$(LAYOUT)/slice_map.txt: $(RELEASE_LAYOUT)/slice_map.txt
+$(LAYOUT)/slice_map.txt $(LAYOUT)/scan_chains.txt: $(LAYOUT)/%: $(START_LAYOUT)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -155,20 +137,10 @@ $(LAYOUT)/reports/6_clock.rpt: $(LAYOUT)/final.def $(LAYOUT)/final.spef $(LAYOUT
 		--out $(LAYOUT_LOGS)/6_clock > $(LAYOUT_LOGS)/6_clock.rpt 2>&1; status=$$?; \
 		cat $(LAYOUT_LOGS)/6_clock.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/6_clock.rpt $@
 
-# ECO CHECKS
-# The router's own count of violations must be zero after the ECO, and the slices must
-# stay put.
-$(LAYOUT)/5_1_checks.log: $(LAYOUT)/5_1_eco.def $(LAYOUT)/reports/5_1_eco_drc.rpt $(LAYOUT)/slice_map.txt \
-		$(LAYOUT)/5_1_checks.sha
-	@{ $(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt \
-		&& count=$$(grep -c '^violation type' $(LAYOUT)/reports/5_1_eco_drc.rpt); \
-		echo "router violations after the ECO: $$count"; test "$$count" -eq 0; \
-	} > $@.new 2>&1 || { cat $@.new >&2; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@cat $@
-
-# The final layout is held to the slices, the floorplan and its new chain list, and to
-# the spare cells' spread.
+# CHECKS
+# The final layout is held to the slices, the floorplan and the start's chain list, and
+# to the spare cells: those that the patch took are wired whole, and the unused ones keep
+# their ties and their reach to every register.
 $(LAYOUT)/6_checks.log: $(LAYOUT)/final.def $(LAYOUT)/slice_map.txt $(LAYOUT)/scan_chains.txt \
 		$(LAYOUT)/6_checks.sha
 	@{ $(PYTHON) scripts/check_slices.py $< $(LAYOUT)/slice_map.txt \
@@ -178,6 +150,17 @@ $(LAYOUT)/6_checks.log: $(LAYOUT)/final.def $(LAYOUT)/slice_map.txt $(LAYOUT)/sc
 	} > $@.new 2>&1 || { cat $@.new >&2; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
+
+# MASKS
+# Only metal and via layers may differ from the release 1.1 GDS.
+$(LAYOUT)/6_masks.sha: STAMP_FILES = scripts/compare_masks.py
+$(LAYOUT)/6_masks.sha: STAMP_WORDS =
+$(LAYOUT)/reports/6_masks.rpt: $(START_LAYOUT)/final.gds $(LAYOUT)/final.gds $(LAYOUT)/6_masks.sha
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	@rm -f $@
+	@$(PYTHON_KLAYOUT) scripts/compare_masks.py $(START_LAYOUT)/final.gds $(LAYOUT)/final.gds --threads $(THREADS) \
+		> $(LAYOUT_LOGS)/6_masks.rpt 2>&1; status=$$?; \
+		cat $(LAYOUT_LOGS)/6_masks.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/6_masks.rpt $@
 
 # GDS AND PICTURE
 # The merge runs in KLayout from the final DEF, and the picture in OpenROAD, since the
@@ -209,14 +192,13 @@ $(LAYOUT)/reports/6_paths.rpt: $(LAYOUT)/6_paths.sha $(LAYOUT)/6_final.odb
 # TARGETS
 # Each stage brings its checks. A failed check stops the target, not the next stage,
 # which depends on the database alone.
-STAGES += patch eco final
-.PHONY: patch eco eco_checks final final_checks final_gds final_picture final_clock paths
-patch: $(LAYOUT)/5_0_patch.odb
-eco: $(LAYOUT)/5_1_eco.odb eco_checks
-eco_checks: $(LAYOUT)/5_1_checks.log
-final: $(LAYOUT)/6_final.odb eco_checks final_checks final_gds final_picture final_clock paths
+STAGES += metal final
+.PHONY: metal final final_checks final_gds final_masks final_picture final_clock paths
+metal: $(LAYOUT)/5_2_metal.odb
+final: $(LAYOUT)/6_final.odb final_checks final_gds final_masks final_picture final_clock paths
 final_checks: $(LAYOUT)/6_checks.log
 final_gds: $(LAYOUT)/final.gds
+final_masks: $(LAYOUT)/reports/6_masks.rpt
 final_picture: $(LAYOUT)/reports/final.png
 final_clock: $(LAYOUT)/reports/6_clock.rpt
 paths: $(LAYOUT)/reports/6_paths.rpt

@@ -1,45 +1,77 @@
-# RELEASE 1.0
-# Release 1.1 is a functional ECO on the release 1.0 layout, which is rebuilt here from the
-# release commit's own files and must come out byte for byte as signed off.
-RELEASE_COMMIT = ffb41d26c544ae16835916d25f1ea8425f33b3cb
-RELEASE_DEF_SHA256 = 5ac9d539fca4e540f6d205f8ec4e6c84c60d0c9ebbac0a7b85b2ef8d17cfb98d
+# RELEASES
+# Each release's layout is rebuilt from its commit and must come out byte for byte as
+# signed off. The layout scripts that this checkout keeps for a release's stages replace
+# the commit's own copies, so the SHA-256 check holds them to the release too. The
+# sub-make gets none of this make's variables but those named, so that the release builds
+# as it did.
 RELEASE_THREADS = 8
+RELEASE_ROOT := $(abspath $(or $(BUILD),build))
 
-RELEASE_DIR := $(abspath $(or $(BUILD),build))/release-1.0
-RELEASE_SOURCE := $(RELEASE_DIR)/source
-RELEASE_LAYOUT := $(RELEASE_SOURCE)/build/layout
-RELEASE_NETLIST := $(RELEASE_SOURCE)/build/synth/acq_engine.v
-RELEASE_CHECKED := $(RELEASE_DIR)/final.def.sha256
+# $(1) is the release, with its COMMIT, the SHA256 of its final DEF, the SCRIPTS taken from
+# this checkout and the ARGUMENTS of its sub-make.
+define release_rules
+RELEASE_$(1)_DIR := $(RELEASE_ROOT)/release-$(1)
+RELEASE_$(1)_SOURCE := $$(RELEASE_$(1)_DIR)/source
+RELEASE_$(1)_LAYOUT := $$(RELEASE_$(1)_SOURCE)/build/layout
+RELEASE_$(1)_CHECKED := $$(RELEASE_$(1)_DIR)/final.def.sha256
 
-.PHONY: release-1.0
-release-1.0: $(RELEASE_CHECKED)
+.PHONY: release-$(1)
+release-$(1): $$(RELEASE_$(1)_CHECKED)
 
-$(RELEASE_DIR)/commit.txt: FORCE
-	@mkdir -p $(@D)
-	@echo '$(RELEASE_COMMIT) $(RELEASE_DEF_SHA256)' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$$(RELEASE_$(1)_DIR)/commit.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(RELEASE_$(1)_COMMIT) $$(RELEASE_$(1)_SHA256)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
-# The sub-make gets none of this make's variables, so that the release builds as it did.
-$(RELEASE_CHECKED): $(RELEASE_DIR)/commit.txt
-	@rm -f $@
-	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null || { \
-		echo "release 1.0: commit $(RELEASE_COMMIT) is not in this checkout's history;" \
-			"clone the repository with its full history to rebuild release 1.0" >&2; exit 1; }
-	@if [ "$$(cat $(RELEASE_SOURCE)/.release_commit 2>/dev/null)" != '$(RELEASE_COMMIT)' ]; then \
-		rm -rf $(RELEASE_SOURCE) && mkdir -p $(RELEASE_SOURCE) \
-		&& git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SOURCE) \
-		&& echo '$(RELEASE_COMMIT)' > $(RELEASE_SOURCE)/.release_commit || exit 1; \
+$$(RELEASE_$(1)_DIR)/scripts.sha: STAMP_FILES = $$(RELEASE_$(1)_SCRIPTS)
+$$(RELEASE_$(1)_DIR)/scripts.sha: STAMP_WORDS = $$(RELEASE_$(1)_ARGUMENTS)
+
+$$(RELEASE_$(1)_CHECKED): $$(RELEASE_$(1)_DIR)/commit.txt $$(RELEASE_$(1)_DIR)/scripts.sha
+	@rm -f $$@
+	@git cat-file -e '$$(RELEASE_$(1)_COMMIT)^{commit}' 2>/dev/null || { \
+		echo "release $(1): commit $$(RELEASE_$(1)_COMMIT) is not in this checkout's history;" \
+			"clone the repository with its full history to rebuild release $(1)" >&2; exit 1; }
+	@if [ "$$$$(cat $$(RELEASE_$(1)_SOURCE)/.release_commit 2>/dev/null)" != '$$(RELEASE_$(1)_COMMIT)' ]; then \
+		rm -rf $$(RELEASE_$(1)_SOURCE) && mkdir -p $$(RELEASE_$(1)_SOURCE) \
+		&& git archive $$(RELEASE_$(1)_COMMIT) | tar -x -C $$(RELEASE_$(1)_SOURCE) \
+		&& echo '$$(RELEASE_$(1)_COMMIT)' > $$(RELEASE_$(1)_SOURCE)/.release_commit || exit 1; \
 	fi
-	@echo "release 1.0: building the layout of $(RELEASE_COMMIT) in $(RELEASE_SOURCE)"
-	@cd $(RELEASE_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD \
-		$(MAKE) final THREADS=$(RELEASE_THREADS) > $(RELEASE_DIR)/make.log 2>&1 \
-		|| { tail -n 30 $(RELEASE_DIR)/make.log >&2; echo "release 1.0: build failed" >&2; exit 1; }
-	@sum=$$(sha256sum < $(RELEASE_LAYOUT)/final.def | cut -d ' ' -f 1); \
-	if [ "$$sum" != '$(RELEASE_DEF_SHA256)' ]; then \
-		echo "release 1.0: final DEF SHA-256 $$sum, not $(RELEASE_DEF_SHA256)" >&2; exit 1; \
+	@for file in $$(RELEASE_$(1)_SCRIPTS); do cp -p $$$$file $$(RELEASE_$(1)_SOURCE)/$$$$file || exit 1; done
+	@echo "release $(1): building the layout of $$(RELEASE_$(1)_COMMIT) in $$(RELEASE_$(1)_SOURCE)"
+	@cd $$(RELEASE_$(1)_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD \
+		$$(MAKE) final THREADS=$$(RELEASE_THREADS) $$(RELEASE_$(1)_ARGUMENTS) > $$(RELEASE_$(1)_DIR)/make.log 2>&1 \
+		|| { tail -n 30 $$(RELEASE_$(1)_DIR)/make.log >&2; echo "release $(1): build failed" >&2; exit 1; }
+	@sum=$$$$(sha256sum < $$(RELEASE_$(1)_LAYOUT)/final.def | cut -d ' ' -f 1); \
+	if [ "$$$$sum" != '$$(RELEASE_$(1)_SHA256)' ]; then \
+		echo "release $(1): final DEF SHA-256 $$$$sum, not $$(RELEASE_$(1)_SHA256)" >&2; exit 1; \
 	fi; \
-	echo "$$sum  final.def" > $@
-	@echo "release 1.0: final DEF SHA-256 $(RELEASE_DEF_SHA256) as released"
+	echo "$$$$sum  final.def" > $$@
+	@echo "release $(1): final DEF SHA-256 $$(RELEASE_$(1)_SHA256) as released"
 
-$(RELEASE_LAYOUT)/6_final.odb $(RELEASE_LAYOUT)/scan_chains.txt $(RELEASE_LAYOUT)/slice_map.txt \
-	$(RELEASE_NETLIST): $(RELEASE_CHECKED)
+$$(addprefix $$(RELEASE_$(1)_LAYOUT)/,6_final.odb final.def final.gds scan_chains.txt slice_map.txt): \
+	$$(RELEASE_$(1)_CHECKED)
+endef
+
+# RELEASE 1.0
+# The full implementation. Its post-route repair (flow/eco.tcl of that commit) is the one
+# stage that runs from the commit's own copy: this checkout's flow/eco.tcl is the repair
+# of the functional ECO.
+RELEASE_1.0_COMMIT = ffb41d26c544ae16835916d25f1ea8425f33b3cb
+RELEASE_1.0_SHA256 = 5ac9d539fca4e540f6d205f8ec4e6c84c60d0c9ebbac0a7b85b2ef8d17cfb98d
+RELEASE_1.0_SCRIPTS = $(addprefix flow/,setup.tcl steps.tcl kit.tcl sram_drivers.tcl floorplan.tcl pdn.tcl \
+  scan.tcl slice.tcl place.tcl report.tcl cts.tcl route.tcl final.tcl)
+RELEASE_1.0_ARGUMENTS =
+$(eval $(call release_rules,1.0))
+
+# RELEASE 1.1
+# The functional ECO of the detection threshold on release 1.0. Its flow would rebuild
+# release 1.0 by running git in its own folder, which holds no repository, so the sub-make
+# is handed the release 1.0 checked above.
+RELEASE_1.1_SCRIPTS = $(addprefix flow/,setup.tcl steps.tcl kit.tcl sram_drivers.tcl flat_netlist.tcl \
+  patch.tcl spares.tcl eco.tcl final.tcl) scripts/eco_partners.py scripts/eco_patch.py \
+  tools/eco.mk tools/equiv_change.yaml.in tools/tools.mk
+RELEASE_1.1_COMMIT = 50b4a26b2d1c9a84ad2cbc81ddab61c9e4dac0fc
+RELEASE_1.1_SHA256 = 948da7e088235c7453e2be3de31ca154f57657dcbfd0fd338ba7d07f634bb8ff
+RELEASE_1.1_ARGUMENTS = RELEASE_DIR=$(RELEASE_1.0_DIR)
+$(eval $(call release_rules,1.1))
+$(RELEASE_1.1_CHECKED): $(RELEASE_1.0_CHECKED)

@@ -132,6 +132,8 @@ def main():
     checks.expect(not unknown, f"masters: every spare's master in the kit's LEF ({len(unknown)} not)")
 
     # TIES AND OPEN OUTPUTS
+    # A spare that a fix took has every input off its tie net and its output driving a
+    # load. Every other spare keeps its ties and an open output.
     pin_net = {}
     for net, terms in layout.nets.items():
         for inst, pin in terms:
@@ -142,27 +144,51 @@ def main():
                    and directions.get(layout.components.get(inst, ("",))[0], {}).get(pin) == "OUTPUT"]
         if len(drivers) == 1 and TIE.match(layout.components[drivers[0][0]][0]):
             tie_nets.add(net)
+    used = {}
+    half_used = []
     loose_inputs = []
     driven_outputs = []
     for name, entry in sorted(spares.items()):
-        for pin, direction in sorted(directions.get(entry[0], {}).items()):
-            net = pin_net.get((name, pin))
-            if direction == "INPUT" and net not in tie_nets:
-                loose_inputs.append(f"{name}/{pin}")
-            elif direction == "OUTPUT" and not TIE.match(entry[0]) and net is not None \
-                    and len(layout.nets[net]) > 1:
-                driven_outputs.append(f"{name}/{pin}")
-    checks.expect(bool(spares) and not loose_inputs, f"ties: every spare input on a net driven by a tie cell "
-                  f"({len(loose_inputs)} not" + (")" if not loose_inputs else f", such as {loose_inputs[0]})"))
-    checks.expect(bool(spares) and not driven_outputs, f"outputs: every spare output open "
+        if TIE.match(entry[0]):
+            continue
+        pins = directions.get(entry[0], {})
+        inputs = [pin_net.get((name, pin)) for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin_net.get((name, pin)) for pin, direction in pins.items() if direction == "OUTPUT"]
+        tied = [net in tie_nets for net in inputs]
+        driving = [net is not None and len(layout.nets[net]) > 1 for net in outputs]
+        if any(driving) or not all(tied):
+            if any(tied) or not all(driving) or any(net is None for net in inputs):
+                half_used.append(name)
+            used[name] = entry
+        else:
+            loose_inputs.extend(f"{name}/{pin}" for pin, direction in pins.items()
+                                if direction == "INPUT" and pin_net.get((name, pin)) not in tie_nets)
+            driven_outputs.extend(f"{name}/{pin}" for pin, direction in pins.items()
+                                  if direction == "OUTPUT" and pin_net.get((name, pin)) is not None
+                                  and len(layout.nets[pin_net[(name, pin)]]) > 1)
+    unused = {name: entry for name, entry in spares.items() if name not in used}
+    used_kinds = Counter(family(entry[0]) for entry in used.values())
+    print(f"\n{'kind':<10}{'used':>7}{'left':>7}")
+    for kind in sorted(kinds):
+        print(f"{kind:<10}{used_kinds[kind]:>7}{kinds[kind] - used_kinds[kind]:>7}")
+    for name in sorted(used):
+        print(f"used {name}")
+    checks.expect(not half_used, f"used spares: every input off its tie and the output driving a load "
+                  f"({len(half_used)} not" + (")" if not half_used else f", such as {half_used[0]})"))
+    checks.expect(bool(unused) and not loose_inputs, f"ties: every input of an unused spare on a net driven "
+                  f"by a tie cell ({len(loose_inputs)} not"
+                  + (")" if not loose_inputs else f", such as {loose_inputs[0]})"))
+    checks.expect(bool(unused) and not driven_outputs, f"outputs: every output of an unused spare open "
                   f"({len(driven_outputs)} not" + (")" if not driven_outputs else f", such as {driven_outputs[0]})"))
 
     # REACH
-    # Spare cells are bucketed by squares of the reach, so a register looks at nine buckets
-    # and only one beyond the reach is measured against every spare.
+    # Only unused spares count. They are bucketed by squares of the reach, so a register
+    # looks at nine buckets and only one beyond the reach is measured against every spare.
     step = args.reach * layout.dbu
     buckets = defaultdict(list)
-    for name, entry in spares.items():
+    for name, entry in unused.items():
+        if TIE.match(entry[0]):
+            continue
         if entry[2] is not None:
             buckets[(int(entry[2] // step), int(entry[3] // step))].append((entry[2], entry[3], name))
     every = [point for points in buckets.values() for point in points]
@@ -186,12 +212,12 @@ def main():
             worst[region] = (distance, name, best[1])
         if distance > args.reach:
             far.append(name)
-    print(f"\n{'region':<16}{'worst um':>9}  register, nearest spare")
+    print(f"\n{'region':<16}{'worst um':>9}  register, nearest unused spare")
     for region in sorted(worst):
         distance, name, spare = worst[region]
         print(f"{region:<16}{distance:>9.1f}  {name}, {spare}")
     checks.expect(registers > 0 and not far,
-                  f"reach: {registers} registers within {args.reach:g} um of a spare cell ({len(far)} not"
+                  f"reach: {registers} registers within {args.reach:g} um of an unused spare cell ({len(far)} not"
                   + (")" if not far else f", such as {far[0]})"))
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

@@ -63,21 +63,12 @@ output_pct = [0.0, 40.0]
 sources.VDD = [["M9", 21.6, 25.0], ["M9", 21.6, 75.0], ["M9", 21.6, 125.0], ["M9", 21.6, 175.0], ["M9", 21.6, 225.0], ["M9", 75.6, 25.0], ["M9", 75.6, 75.0], ["M9", 75.6, 125.0], ["M9", 75.6, 175.0], ["M9", 75.6, 225.0], ["M9", 129.6, 25.0], ["M9", 129.6, 75.0], ["M9", 129.6, 125.0], ["M9", 129.6, 175.0], ["M9", 129.6, 225.0], ["M9", 183.6, 25.0], ["M9", 183.6, 75.0], ["M9", 183.6, 125.0], ["M9", 183.6, 175.0], ["M9", 183.6, 225.0], ["M9", 237.6, 25.0], ["M9", 237.6, 75.0], ["M9", 237.6, 125.0], ["M9", 237.6, 175.0], ["M9", 237.6, 225.0], ["M9", 291.6, 25.0], ["M9", 291.6, 75.0], ["M9", 291.6, 125.0], ["M9", 291.6, 175.0], ["M9", 291.6, 225.0], ["M9", 345.6, 25.0], ["M9", 345.6, 75.0], ["M9", 345.6, 125.0], ["M9", 345.6, 175.0], ["M9", 345.6, 225.0]]
 sources.VSS = [["M9", 48.6, 25.0], ["M9", 48.6, 75.0], ["M9", 48.6, 125.0], ["M9", 48.6, 175.0], ["M9", 48.6, 225.0], ["M9", 102.6, 25.0], ["M9", 102.6, 75.0], ["M9", 102.6, 125.0], ["M9", 102.6, 175.0], ["M9", 102.6, 225.0], ["M9", 156.6, 25.0], ["M9", 156.6, 75.0], ["M9", 156.6, 125.0], ["M9", 156.6, 175.0], ["M9", 156.6, 225.0], ["M9", 210.6, 25.0], ["M9", 210.6, 75.0], ["M9", 210.6, 125.0], ["M9", 210.6, 175.0], ["M9", 210.6, 225.0], ["M9", 264.6, 25.0], ["M9", 264.6, 75.0], ["M9", 264.6, 125.0], ["M9", 264.6, 175.0], ["M9", 264.6, 225.0], ["M9", 318.6, 25.0], ["M9", 318.6, 75.0], ["M9", 318.6, 125.0], ["M9", 318.6, 175.0], ["M9", 318.6, 225.0]]
 
-# FUNCTIONAL ECO
-# Release 1.1 is the release 1.0 layout with the detection threshold patched in. Its start
-# is that layout, rebuilt from the release commit and checked against its released
-# SHA-256 by the flow (make release-1.0), so that a clean checkout's make signoff builds
-# the start, the resynthesized netlist and the patched layout in one run.
+# METAL-ONLY ECO
+# Release 1.2 is the release 1.1 layout with the no-operation patch made in metal on its
+# spare cells. Its start is that layout, rebuilt from the release commit and checked
+# against its released SHA-256 by the flow (make release-1.1), so that a clean checkout's
+# make signoff builds the start, the resynthesized netlist and the patched layout in one
+# run. Every cell, fill included, keeps its master and place.
 [frozen]
-start = "build/release-1.0/source/build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # gates of the old cone of out_data[18] that drove nothing once it was rewired
-  "u_sorter/_2453_", "_10807_",
-  # new flops of the detection threshold, each on a leaf buffer of its own branch
-  "u_ingress/threshold*", "u_ingress/opcode_is[7]$_DFFE_PP_", "u_sorter/segment_*", "u_sorter/head_detected*",
-  "u_sorter/pair_detected*", "eco_clock_leaf_*",
-  # spare cells and their ties, added for later metal-only fixes; their flops have no clock
-  "spare_*",
-]
-reason = "functional ECO of the detection threshold on the release 1.0 layout; every other cell keeps its master and place"
+start = "build/release-1.1/source/build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
