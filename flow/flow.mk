@@ -3,7 +3,6 @@ LAYOUT_DIR ?= $(or $(BUILD),build)/layout
 FUNC_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON ?= python3
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT := $(abspath $(LAYOUT_DIR))
 LAYOUT_LOGS := $(LAYOUT)/logs
@@ -158,7 +157,7 @@ $(LAYOUT)/6_masks.sha: STAMP_WORDS =
 $(LAYOUT)/reports/6_masks.rpt: $(START_LAYOUT)/final.gds $(LAYOUT)/final.gds $(LAYOUT)/6_masks.sha
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@rm -f $@
-	@$(PYTHON_KLAYOUT) scripts/compare_masks.py $(START_LAYOUT)/final.gds $(LAYOUT)/final.gds --threads $(THREADS) \
+	@$(PYTHON) scripts/compare_masks.py $(START_LAYOUT)/final.gds $(LAYOUT)/final.gds --threads $(THREADS) \
 		> $(LAYOUT_LOGS)/6_masks.rpt 2>&1; status=$$?; \
 		cat $(LAYOUT_LOGS)/6_masks.rpt; test $$status -eq 0 && cp $(LAYOUT_LOGS)/6_masks.rpt $@
 
