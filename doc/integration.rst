@@ -4,12 +4,13 @@ Cell acquisition engine: chip integration
 ``acq_engine`` enters the chip as one flat hard macro in the ASAP7 kit, with
 one clock (``clk``, 1474.56 MHz), one supply pair (VDD and VSS at 0.7 V) and
 151 signal pins on its west, south and east edges. The ports and their
-protocols are in the interface description. This is release 1.1, the
-release 1.0 layout with a functional ECO (Release 1.1, below), so the
-outline, the pins, the macros and the supply connections are those of
-release 1.0. Every figure below comes from the layout of run r18 (final
-DEF SHA-256 948da7e08823), either from its whole sign-off or from our own
-checks in the same make, unless its row names another source.
+protocols are in the interface description. These notes are those of
+release 1.1, the release 1.0 layout with a functional ECO (Release 1.1,
+below), so the outline, the pins, the macros and the supply connections are
+those of release 1.0. Every figure below comes from the layout of run r18
+(final DEF SHA-256 948da7e08823), either from its whole sign-off or from our
+own checks in the same make, unless its row names another source. Release
+1.2 (below) changes only metal and vias, and is not signed off.
 
 Outline
 -------
@@ -330,6 +331,49 @@ named ``spare_NN_...`` (NN is the cluster) and is dont_touch in the
 database. Every register lies within 50 um of a spare cell (within 38.3 um
 in the release layout). The spare flops have no clock and are in no scan
 chain, so a fix that uses one must also connect its clock and scan pins.
+
+Release 1.2
+-----------
+
+Release 1.2 stops counting no-operation packets. Configuration packet
+opcode 0 is ignored when idle and when busy: it is never counted in the
+dropped field, never causes a status word and changes no register, so a
+link may send it between bursts. Opcodes 8 to 15 keep the old rule
+(ignored when idle, dropped and counted while busy). A packet is decoded in
+the cycle after the input accepts it, and a no-operation packet decoded in
+the cycle in which the last word of an acquisition, or the status word of a
+refused start, is accepted gives no further status word. Without opcode 0
+while busy the result stream is that of release 1.1 bit for bit. The
+interface description gives the rule and its cases.
+
+The change is made in metal alone on release 1.1's spare cells. No cell is
+added, removed, moved or resized, fill included, so the base layers, the
+abstract, the pins and the supply connections are those of release 1.1.
+The GDS differs from release 1.1's only on M2 to M7 and V1 to V6 (run r20,
+scripts/compare_masks.py), which are the masks that the change needs.
+
+Release 1.2 is not signed off: the patch misses setup at SS (README).
+
+Seven spare cells are taken, all RVT:
+
+================  ===================  =================  ================================
+patch gate        spare cell           place (um)         role
+================  ===================  =================  ================================
+opcode_low        spare_07_NAND2x1_2   72.3, 50.5         beat[32] or beat[33] set
+opcode_high       spare_07_NAND2x1_0   71.5, 51.0         beat[34] or beat[35] set
+opcode_zero       spare_08_NOR2x1_4    104.4, 50.2        opcode 0
+opcode_nonzero    spare_05_INVx2_4     168.1, 40.8        opcode not 0, repeater
+dropped_n         spare_09_NAND2x1_0   255.3, 50.2        dropped flag to u_control,
+                                                          inverted
+ref_dropped       spare_08_NOR2x1_3    104.9, 50.8        dropped flag to the reference
+                                                          load
+ref_dropped_n     spare_08_INVx2_2     104.5, 50.0        the same, inverted
+================  ===================  =================  ================================
+
+rebuffer12237 (INVx4) is left in place driving nothing. 873 spare cells
+remain: 88 AO22x1, 66 AOI21x1, 44 AOI22x1, 88 BUFx2, 130 INVx2, 107 NAND2x1,
+108 NOR2x1, 66 OAI21x1, 44 OAI22x1 and 88 SDFHx1, with the 44 tie cells.
+Every register still lies within 38.3 um of an unused spare.
 
 Hand-off views
 --------------

@@ -708,7 +708,10 @@ the free sites nearest to it (6.2 um at most on release 1.0).
 Every cell of the start layout is locked while the spares are legalized and
 gets its own placement status back afterwards. The procedure fails if any of
 them moved. scripts/check_spares.py holds a DEF to the mix, the ties, the
-open outputs and the 50 um reach.
+open outputs and the 50 um reach. Once a fix has taken spares, the check
+holds each taken spare to be wired whole (every input off its tie, the
+output driving a load), counts what is left of each type, and measures the
+reach to unused spares alone.
 
 On a copy of the release 1.0 layout:
 
@@ -782,6 +785,54 @@ place, and the pins, the outline and the clock tree stay.
 The sign-off compares the final layout with the rebuilt start ([frozen] in
 signoff/acq_engine.toml), and its equivalence check compares the layout
 with the resynthesized netlist.
+
+Metal-only ECO
+--------------
+
+Release 1.2 carries the no-operation packet (Busy and dropped packets). It
+came after the base layers of release 1.1 were final, so it is made in
+metal alone on release 1.1's spare cells: no cell is added, removed, moved
+or resized, fill included.
+
+* Start. ``make release-1.1`` rebuilds the release 1.1 layout from its
+  commit and fails unless its final DEF has the released SHA-256. Its own
+  flow would rebuild release 1.0 with git, which finds no repository in the
+  extracted copy, so it is handed the release 1.0 that ``make release-1.0``
+  checked.
+* Cut. The RTL change reads the opcode bits stored with the beat, so it
+  needs no register that the layout lacks. config_dropped reaches all of
+  its loads, the dropped count and the test for a further status word, on
+  one net of the routed netlist (remap14470/Y and the inverter pair behind
+  it), and the patch gates that net with opcode != 0 from the QN outputs of
+  the same four flops.
+* Patch. eco/no_operation.patch lists the gates in the spare types and the
+  standing pins that they meet. flow/metal.tcl takes, for each gate, the
+  unused spare of its type nearest to the mean place of the pins and gates
+  that it meets, so a chain of repeaters spreads between its ends. It lifts
+  the spare's inputs off their tie nets, connects it, and reports each spare
+  with its distance. A gate of the old logic that then drives nothing stays
+  where it is and is listed.
+* Timing and wires. Only the changed nets, the tie nets included, lose
+  their wires. The stage times the paths through the patch at the slow and
+  fast corners on global-route wires before detailed routing, and again
+  after extraction, and fails on a miss unless the sign-off's pending list
+  carries the slack check.
+* Masks. scripts/compare_masks.py compares the GDS with release 1.1's layer
+  by layer and fails if a layer other than metal or via differs.
+
+The sign-off's frozen check keeps the ports, pins and their order, the
+outline, the base layers and the clock tree of the rebuilt release 1.1.
+
+The opcode bits sit about 200 um west of the cut, and the path from the cut
+through the count comparison to u_control/state[1] had 86 ps to spare at
+SS. The beat flops' QN comes 12 ps before the old signal reaches the cut,
+and the spare clusters stand 75 to 100 um apart in RVT at x1 and x2 drive,
+so carrying the term across costs about 320 ps and the patch misses setup
+at SS (run r20). Cutting later, where the count's enable fans out, is worse,
+since the opcode term then has farther to go. A patch that meets timing
+would have to apply the term at the 23 registers behind the cut, with a
+copy of their cone for a packet that is not counted (85 gates), or needs
+new cells or a register near the control, which is a base-layer change.
 
 Clocking
 --------
