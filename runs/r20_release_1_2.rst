@@ -43,6 +43,12 @@ again (the four opcode QN nets, the 7 new nets, net11730, net12237,
 net7494 and the tie nets of clusters 5, 7, 8 and 9), with no router
 violation, in 11 s. No cell was added, removed, moved or resized.
 
+Both targets fail plainly, as seen after the run in the development
+checkout: in a shallow clone ``make release-1.1`` stops at release 1.0
+("commit ffb41d2... is not in this checkout's history; clone the
+repository with its full history"), and with a wrong SHA-256 given on the
+command line it stops with "final DEF SHA-256 948da7e0..., not 0000...".
+
 Timing through the patch
 ------------------------
 
