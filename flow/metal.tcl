@@ -133,15 +133,9 @@ dict for {name places} $fixed {
 if {[llength $points] == 0} {
   error "metal patch: the patch meets no standing pin"
 }
-set sum_x 0
-set sum_y 0
-foreach point $points {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-  set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
 set target [dict create]
 foreach name $gates {
-  dict set target $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  dict set target $name [mean $points]
 }
 for {set round 0} {$round < 200} {incr round} {
   foreach name $gates {
@@ -149,16 +143,9 @@ for {set round 0} {$round < 200} {incr round} {
     foreach peer [dict get $peers $name] {
       lappend places [dict get $target $peer]
     }
-    if {[llength $places] == 0} {
-      continue
+    if {[llength $places] > 0} {
+      dict set target $name [mean $places]
     }
-    set x 0
-    set y 0
-    foreach place $places {
-      set x [expr {$x + [lindex $place 0]}]
-      set y [expr {$y + [lindex $place 1]}]
-    }
-    dict set target $name [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
   }
 }
 
@@ -318,7 +305,7 @@ foreach name $gates {
 proc patch_slacks {pins} {
   set setup [lindex [find_timing_paths -path_delay max -corner slow -through $pins -sort_by_slack] 0]
   set hold [lindex [find_timing_paths -path_delay min -corner fast -through $pins -sort_by_slack] 0]
-  return [list [get_property $setup slack] [get_property $hold slack] $setup $hold]
+  return [list [get_property $setup slack] [get_property $hold slack]]
 }
 lassign [patch_slacks $patch_pins] routed_setup routed_hold
 puts [format "metal patch: before detailed routing, through the patch setup %.1f ps (slow), hold %.1f ps (fast)" \
@@ -362,7 +349,7 @@ write_def $results/5_2_metal.def
 
 # TIMING AFTER ROUTING
 extract_both_corners $results/5_2_metal.spef
-lassign [patch_slacks $patch_pins] setup hold setup_path hold_path
+lassign [patch_slacks $patch_pins] setup hold
 
 # REPORT
 set report [open $reports/5_2_metal.rpt w]

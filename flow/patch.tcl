@@ -224,15 +224,6 @@ proc neighbours {inst} {
   }
   return $places
 }
-proc mean {places} {
-  set x 0
-  set y 0
-  foreach place $places {
-    incr x [lindex $place 0]
-    incr y [lindex $place 1]
-  }
-  return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
-}
 
 # Free area in bins of 5 um.
 set bin 5000

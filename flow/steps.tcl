@@ -48,3 +48,14 @@ proc unroute_nets {block names} {
   }
   return $count
 }
+
+# MEAN PLACE
+proc mean {places} {
+  set x 0
+  set y 0
+  foreach place $places {
+    incr x [lindex $place 0]
+    incr y [lindex $place 1]
+  }
+  return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}

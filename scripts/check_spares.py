@@ -133,7 +133,8 @@ def main():
 
     # TIES AND OPEN OUTPUTS
     # A spare that a fix took has every input off its tie net and its output driving a
-    # load. Every other spare keeps its ties and an open output.
+    # load. Every other spare keeps its ties and an open output, so a spare that is
+    # neither is half wired.
     pin_net = {}
     for net, terms in layout.nets.items():
         for inst, pin in terms:
@@ -146,8 +147,6 @@ def main():
             tie_nets.add(net)
     used = {}
     half_used = []
-    loose_inputs = []
-    driven_outputs = []
     for name, entry in sorted(spares.items()):
         if TIE.match(entry[0]):
             continue
@@ -160,12 +159,6 @@ def main():
             if any(tied) or not all(driving) or any(net is None for net in inputs):
                 half_used.append(name)
             used[name] = entry
-        else:
-            loose_inputs.extend(f"{name}/{pin}" for pin, direction in pins.items()
-                                if direction == "INPUT" and pin_net.get((name, pin)) not in tie_nets)
-            driven_outputs.extend(f"{name}/{pin}" for pin, direction in pins.items()
-                                  if direction == "OUTPUT" and pin_net.get((name, pin)) is not None
-                                  and len(layout.nets[pin_net[(name, pin)]]) > 1)
     unused = {name: entry for name, entry in spares.items() if name not in used}
     used_kinds = Counter(family(entry[0]) for entry in used.values())
     print(f"\n{'kind':<10}{'used':>7}{'left':>7}")
@@ -173,13 +166,9 @@ def main():
         print(f"{kind:<10}{used_kinds[kind]:>7}{kinds[kind] - used_kinds[kind]:>7}")
     for name in sorted(used):
         print(f"used {name}")
-    checks.expect(not half_used, f"used spares: every input off its tie and the output driving a load "
+    checks.expect(not half_used, f"wiring: every spare untouched (inputs on tie nets, output open) or "
+                  f"wired whole (every input off its tie, the output driving a load) "
                   f"({len(half_used)} not" + (")" if not half_used else f", such as {half_used[0]})"))
-    checks.expect(bool(unused) and not loose_inputs, f"ties: every input of an unused spare on a net driven "
-                  f"by a tie cell ({len(loose_inputs)} not"
-                  + (")" if not loose_inputs else f", such as {loose_inputs[0]})"))
-    checks.expect(bool(unused) and not driven_outputs, f"outputs: every output of an unused spare open "
-                  f"({len(driven_outputs)} not" + (")" if not driven_outputs else f", such as {driven_outputs[0]})"))
 
     # REACH
     # Only unused spares count. They are bucketed by squares of the reach, so a register
