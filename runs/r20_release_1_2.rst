@@ -122,8 +122,9 @@ control, which is a base-layer change.
 The first patch and the equivalence check
 -----------------------------------------
 
-A development sign-off of the first patch (6 spares, the cut at
-rebuffer12238 alone) failed equiv and rtl on two registers::
+A development sign-off of the first patch (row r20_first_patch: the flow
+and patch of commit 7c9547b, 6 spares, the cut at rebuffer12238 alone, 16
+nets rerouted, no cell changed) failed equiv and rtl on two registers::
 
     FAIL  equiv        5 of 6 items passed, 773 s
             fail registers: 2 of 18893 registers' next states differ from the synthesised netlist: u_ingress.ref_dropped, u_ingress.reference_ready
