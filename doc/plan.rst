@@ -799,19 +799,25 @@ or resized, fill included.
   flow would rebuild release 1.0 with git, which finds no repository in the
   extracted copy, so it is handed the release 1.0 that ``make release-1.0``
   checked.
-* Cut. The RTL change reads the opcode bits stored with the beat, so it
-  needs no register that the layout lacks. config_dropped reaches all of
-  its loads, the dropped count and the test for a further status word, on
-  one net of the routed netlist (remap14470/Y and the inverter pair behind
-  it), and the patch gates that net with opcode != 0 from the QN outputs of
-  the same four flops.
+* Cut. The RTL decodes opcode 0 on the way in, as it decodes the packet
+  type, and never marks a no-operation beat valid. The valid flag feeds
+  config_dropped, config_idle and data_valid, so every load of the decode
+  sees the change, the dropped count and the test for a further status word
+  alike, and no register is added. In the routed netlist the flag's D input
+  hangs on accept (u_ingress/load_slew15102/Y). The patch moves it to a gate
+  of accept and not (configuration header and opcode 0), which reads the
+  header compare that feeds is_config (u_ingress/rebuffer11708/Y) and the
+  inverters at the pins of in_data[35:32].
 * Patch. eco/no_operation.patch lists the gates in the spare types and the
   standing pins that they meet. flow/metal.tcl takes, for each gate, the
-  unused spare of its type nearest to the mean place of the pins and gates
-  that it meets, so a chain of repeaters spreads between its ends. It lifts
-  the spare's inputs off their tie nets, connects it, and reports each spare
-  with its distance. A gate of the old logic that then drives nothing stays
-  where it is and is listed.
+  unused spare of its type nearest to the mean place of what it meets: for
+  a standing net that it reads, the pin of that net nearest to the gate,
+  since a net can be tapped anywhere along its wires; for an input that it
+  takes over, that input; and the other gates that it is wired to. A chain
+  of gates thus spreads between its ends. The script lifts the spare's
+  inputs off their tie nets, connects it, and reports each spare with its
+  distance. A gate of the old logic that then drives nothing stays where it
+  is and is listed.
 * Timing and wires. Only the changed nets, the tie nets included, lose
   their wires. The stage times the paths through the patch at the slow and
   fast corners on global-route wires before detailed routing, and again
@@ -823,16 +829,13 @@ or resized, fill included.
 The sign-off's frozen check keeps the ports, pins and their order, the
 outline, the base layers and the clock tree of the rebuilt release 1.1.
 
-The opcode bits sit about 200 um west of the cut, and the path from the cut
-through the count comparison to u_control/state[1] had 86 ps to spare at
-SS. The beat flops' QN comes 12 ps before the old signal reaches the cut,
-and the spare clusters stand 75 to 100 um apart in RVT at x1 and x2 drive,
-so carrying the term across costs about 320 ps and the patch misses setup
-at SS (run r20). Cutting later, where the count's enable fans out, is worse,
-since the opcode term then has farther to go. A patch that meets timing
-would have to apply the term at the 23 registers behind the cut, with a
-copy of their cone for a packet that is not counted (85 gates), or needs
-new cells or a register near the control, which is a base-layer change.
+A first patch (run r20) read the opcode bits stored with the beat and gated
+config_dropped where it leaves the ingress. The beat flops sit about 280 um
+west of the dropped count and its comparison in u_control, whose path had
+86 ps to spare at SS, and RVT spare cells 75 to 100 um apart carried the
+term across in about 340 ps, so setup missed by 261 ps. The decode on the
+way in puts the change on the path from the input pins to the valid flag,
+which had 127 ps to spare at SS, and leaves the count's paths as they were.
 
 Clocking
 --------

@@ -60,11 +60,19 @@ module acq_ingress (
 
   assign accept = in_valid & in_ready_q & ~rst;
 
+  // Opcode 0 is the link's no-operation packet. It is decoded on the way in,
+  // as the packet type is, and its beat is never marked valid, so that no
+  // decode sees it: it is never counted and changes no register past the
+  // beat register. The beat register still takes it, as it takes every beat.
+  logic no_operation;
+
+  assign no_operation = in_data[47:36] == 12'h800 && in_data[35:32] == 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst)
       beat_valid <= 1'b0;
     else
-      beat_valid <= accept;
+      beat_valid <= accept & ~no_operation;
   end
 
   // The packet type is decoded on the way in to shorten the paths to control
@@ -94,9 +102,7 @@ module acq_ingress (
   assign data_valid = beat_valid & ~is_config;
   assign data = beat;
   assign config_idle = beat_valid & is_config & ~busy;
-  // Opcode 0 is the link's no-operation beat, which is never counted. The
-  // opcode is read from the beat itself, so the change needs no register.
-  assign config_dropped = beat_valid & is_config & busy & (beat[35:32] != 4'd0);
+  assign config_dropped = beat_valid & is_config & busy;
 
   assign start_reasons = {period_short, count_zero, ~reference_ready};
   assign start = config_idle && opcode_is[OP_START];
