@@ -91,9 +91,20 @@ proc pin_place {iterm} {
 }
 
 # WHAT EACH GATE MEETS
+# A gate meets each standing net that it reads, a standing input that it takes over, and
+# the other gates of the patch that it is wired to. A net can be tapped anywhere along its
+# wires, so a gate meets a standing net at whichever of the net's pins (its driver or a
+# load) lies nearest to the gate, leaving out the inputs that the patch moves off it; an
+# input that it takes over is met where it stands.
+set moved {}
+foreach entry $loads {
+  lappend moved [standing_pin [lindex $entry 0]]
+}
+set nets_met [dict create]
 set fixed [dict create]
 set peers [dict create]
 foreach name $gates {
+  dict set nets_met $name {}
   dict set fixed $name {}
   dict set peers $name {}
 }
@@ -107,7 +118,13 @@ foreach name $gates {
       if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
         error "metal patch: $source drives no net"
       }
-      dict lappend fixed $name [pin_place $iterm]
+      set places {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ni $moved} {
+          lappend places [pin_place $other]
+        }
+      }
+      dict lappend nets_met $name $places
     }
   }
 }
@@ -124,11 +141,29 @@ foreach entry $loads {
 }
 
 # TARGET PLACES
-# Each gate aims at the mean of the standing pins and the gates that it meets, so a chain
-# of repeaters spreads evenly between its ends.
+# Each gate aims at the mean of what it meets, so a chain of gates spreads evenly between
+# its ends. The first aim is the mean of every pin that the patch meets; each round then
+# takes, for every standing net, its pin nearest to the gate's last aim.
+proc nearest {places target} {
+  lassign $target tx ty
+  set best ""
+  set best_distance Inf
+  foreach place $places {
+    lassign $place x y
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set points {}
-dict for {name places} $fixed {
-  lappend points {*}$places
+foreach name $gates {
+  lappend points {*}[dict get $fixed $name]
+  foreach places [dict get $nets_met $name] {
+    lappend points {*}$places
+  }
 }
 if {[llength $points] == 0} {
   error "metal patch: the patch meets no standing pin"
@@ -140,6 +175,9 @@ foreach name $gates {
 for {set round 0} {$round < 200} {incr round} {
   foreach name $gates {
     set places [dict get $fixed $name]
+    foreach net_places [dict get $nets_met $name] {
+      lappend places [nearest $net_places [dict get $target $name]]
+    }
     foreach peer [dict get $peers $name] {
       lappend places [dict get $target $peer]
     }
