@@ -239,3 +239,65 @@ netlist, and the backpressure run stays far shorter than saturation.
 
 Note that commit e7f2776 itself fails marker_and_grid on word 0, since it
 changed the RTL without the model and the cases.
+
+No-operation packets decoded on the way in
+------------------------------------------
+
+Commit 7f534ed moves the change from config_dropped to the beat's valid
+flag: opcode 0 is decoded from in_data as the beat is accepted, and a
+no-operation beat is never marked valid, so config_dropped reads the flag
+as in release 1.1. The stored opcode bits sit too far from the count for a
+metal patch to meet setup (run r20), while the flag's input path had room.
+The behaviour and the expected words are unchanged.
+
+``signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants
+-j 4`` on this RTL, before the commit::
+
+    PASS  design       14 of 14 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 84 s
+    PASS  bench        15 of 15 items passed, 86 s
+    PASS  mutants      2 of 2 items passed, 340 s
+            note: survivor 100 (control): rtl/acq_lane.sv:310: 'store_offset == 7'd127' stuck at 0, in the logic of g_lane[0].u_lane.u_best.final_bin
+
+The sign-off's draw did not land on the new decode either, so we ran our
+own mutants of it in copies of the RTL, built as ``make window-clocks``
+builds the bench, each in the backpressure run and then in all twelve
+runs. The unmutated copy passes all twelve.
+
+=================================================  =====================================================
+mutant                                             verdict
+=================================================  =====================================================
+bit 32 left out of the opcode compare              caught by no_operation (dropped 10 for 11) and three
+                                                   other runs
+bit 33 left out                                    caught by backpressure (dropped 0 for 1) and
+                                                   marker_and_grid
+bit 34 left out                                    caught by no_operation (10 for 11) and
+                                                   reference_realign
+bit 35 left out (opcode 8 taken as no operation)   caught by no_operation alone (10 for 11)
+header compare left out                            caught by all twelve runs (data beats lost)
+term removed (the release 1.1 RTL)                 caught by no_operation (24 for 11) and
+                                                   marker_and_grid
+compare inverted                                   caught by all twelve runs (watchdog: starts lost)
+payload's low nibble compared instead              caught by all twelve runs (watchdog)
+header value 12'h801                               caught by nine runs, first by backpressure
+decode from the stored beat, not from in_data      caught by no_operation (watchdog) and
+                                                   marker_and_grid
+in_data[47] alone as the header                    caught by all twelve runs
+OR in place of AND                                 caught by all twelve runs (watchdog)
+opcode 8 in place of opcode 0                      caught by no_operation (23 for 11) and
+                                                   marker_and_grid
+the same term also on the load of the beat,        survives every run
+is_config and opcode_is
+=================================================  =====================================================
+
+The survivor changes nothing that an output can show. The beat register
+is read only in a cycle in which beat_valid is set, and then both designs
+hold the same beat; the one reader not qualified by the flag, the
+halfband's tap stage, passes on only results of cycles with data_valid set.
+A trace of every port and ingress output over the backpressure run's
+91,660 cycles matched the unmutated design in every cycle, while the beat
+register differed in 49 cycles, one for each no-operation packet. This is
+an argument with one trace, not a proof. Bit 35 is the weakest point
+caught: only the dropped count of no_operation's word 0 shows it.
+
+Not run on the mutants: the four-state, scan shift and gate-level runs.
