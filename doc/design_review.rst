@@ -200,43 +200,42 @@ Change after release 1.1
 
 A late functional change made in metal alone on the spare cells of release
 1.1 (specification, Metal-only ECO). The function is closed by the model
-tests and the function checks. The layout row G5 stays open, since the
-patch misses setup (runs/r20_release_1_2.rst).
+tests and the function checks, the layout by run r21.
 
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
 ====  ========  ==================================  ========================================  ==============================  ======
 G1    change    the tuner's front end sends opcode  opcode 0 is a no-operation packet,        model tests; bench run          closed
                 0 packets between bursts to keep    ignored when idle and busy: the ingress   backpressure, case
-                its link's flow control running,    leaves it out of config_dropped, read     no_operation (opcode 0 idle,
-                and each one was dropped and        from the stored opcode bits, so no        busy, held word, first cycle
-                counted while busy, so the dropped  register is added; opcodes 8 to 15 keep   after reset; each opcode bit
-                field no longer told a lost start   the old rule                              counted alone while busy); the
+                its link's flow control running,    decodes it on the way in and never marks  no_operation (opcode 0 idle,
+                and each one was dropped and        its beat valid, so no register is added;  busy, held word, first cycle
+                counted while busy, so the dropped  opcodes 8 to 15 keep the old rule         after reset; each opcode bit
+                field no longer told a lost start                                             counted alone while busy); the
                 or reference load from link                                                   release 1.1 RTL fails all 21
                 traffic                                                                       words
-G2    major     a patch at the count's own enable   the term goes into config_dropped, which  case no_operation: six exact    closed
-                leaves the test for a further       both loads read; the patch cuts the one   holds, the packet decoded in
-                status word counting a no-          net that carries it to all of its loads   the cycle the last word is
-                operation packet decoded in the                                               accepted; an RTL copy with the
+G2    major     a patch at the count's own enable   the term goes onto the beat's valid       case no_operation: six exact    closed
+                leaves the test for a further       flag, which config_dropped and so both    holds, the packet decoded in
+                status word counting a no-          loads read; the patch moves the flag's    the cycle the last word is
+                operation packet decoded in the     D input                                   accepted; an RTL copy with the
                 cycle the last word is accepted,                                              term on the count's enable
                 so a spurious status word follows                                             gives a status word as word 8
-G3    major     a change that adds a register, or   the RTL and the patch compute             the sign-off's equiv on the     closed
-                a patch that reads other registers  config_dropped and opcode != 0 from the   patched layout against the
-                than the RTL, fails the sign-off's  same registers (the beat register's       resynthesized netlist, and
-                equiv against the resynthesized     opcode bits)                              make equiv (runs r20, CI)
+G3    major     a change that adds a register, or   the RTL and the patch compute the valid   the sign-off's equiv on the     closed
+                a patch that reads other signals    flag's next state from the same signals   patched layout against the
+                than the RTL, fails the sign-off's  (accept, the header compare and           resynthesized netlist, and
+                equiv against the resynthesized     in_data[35:32])                           make equiv (run r21)
                 netlist
 G4    major     release 1.1's flow rebuilds         make release-1.1 hands the sub-make the   release 1.0 and 1.1 rebuilt to  closed
                 release 1.0 with git in its own     release 1.0 checked by make release-1.0   their SHA-256 with build/
                 folder, which inside an extracted   (one build of release 1.0 a run)          linked outside the checkout
-                copy under build/ finds no                                                    (run r20)
+                copy under build/ finds no                                                    (runs r20, r21)
                 repository
-G5    major     the opcode bits sit in the beat     none in metal: the patch is built and     run r20: setup at SS misses     open
-                register about 200 um west of the   routed, and the miss stands in the        (signoff/pending)
-                cut, and the path from the cut to   sign-off's pending list; meeting it
-                u_control/state[1] had 86 ps to     needs new cells or a register, so a
-                spare at SS; RVT spare cells 75 to  base-layer change
-                100 um apart carry the term across
-                in about 320 ps
+G5    major     the opcode bits stored with the     the opcode is decoded on the way in, at   run r21: setup through the      closed
+                beat sit about 280 um west of the   the valid flag's D input, whose path had  patch met at SS
+                dropped count, whose path had 86    127 ps to spare; 5 spares
+                ps to spare at SS; RVT spare cells
+                75 to 100 um apart carried the
+                term across in about 340 ps, and
+                run r20 missed setup by 261 ps
 G6    minor     the README gave run r19's sign-off  the README takes the figure from the run  README against runs/r18 record  closed
                 as 29 checks passed, where its      record (30 checks, frozen applied)
                 record printed 30

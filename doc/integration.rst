@@ -349,30 +349,35 @@ interface description gives the rule and its cases.
 The change is made in metal alone on release 1.1's spare cells. No cell is
 added, removed, moved or resized, fill included, so the base layers, the
 abstract, the pins and the supply connections are those of release 1.1.
-The GDS differs from release 1.1's only on M2 to M7 and V1 to V6 (run r20,
-scripts/compare_masks.py), which are the masks that the change needs.
+The GDS differs from release 1.1's only on M2 to M7 and V1 to V6
+(run r21, scripts/compare_masks.py), which are the masks that the change
+needs.
 
-Release 1.2 is not signed off: the patch misses setup at SS (README).
-
-Seven spare cells are taken, all RVT:
+Opcode 0 is decoded on the way in, and a no-operation beat is never marked
+valid: the valid flag's D input (u_ingress/beat_valid) takes accept and not
+(configuration header and opcode 0). Five spare cells are taken, all RVT:
 
 ================  ===================  =================  ================================
 patch gate        spare cell           place (um)         role
 ================  ===================  =================  ================================
-opcode_low        spare_07_NAND2x1_2   72.3, 50.5         beat[32] or beat[33] set
-opcode_high       spare_07_NAND2x1_0   71.5, 51.0         beat[34] or beat[35] set
+opcode_high_set   spare_08_NAND2x1_0   104.1, 50.2        in_data[35] or in_data[34] set
+opcode_low_set    spare_07_NAND2x1_3   71.8, 50.0         in_data[33] or in_data[32] set
 opcode_zero       spare_08_NOR2x1_4    104.4, 50.2        opcode 0
-opcode_nonzero    spare_05_INVx2_4     168.1, 40.8        opcode not 0, repeater
-dropped_n         spare_09_NAND2x1_0   255.3, 50.2        dropped flag to u_control,
-                                                          inverted
-ref_dropped       spare_08_NOR2x1_3    104.9, 50.8        dropped flag to the reference
-                                                          load
-ref_dropped_n     spare_08_INVx2_2     104.5, 50.0        the same, inverted
+accept_n          spare_08_INVx2_2     104.5, 50.0        accept, inverted
+beat_valid_next   spare_05_AOI21x1_0   168.3, 41.0        valid flag's next state
 ================  ===================  =================  ================================
 
-rebuffer12237 (INVx4) is left in place driving nothing. 873 spare cells
-remain: 88 AO22x1, 66 AOI21x1, 44 AOI22x1, 88 BUFx2, 130 INVx2, 107 NAND2x1,
-108 NOR2x1, 66 OAI21x1, 44 OAI22x1 and 88 SDFHx1, with the 44 tie cells.
+The in_data inputs of the header and the opcode now also reach the valid
+flag. Their paths meet the 270 ps port budget, with 44.4 ps to spare at SS
+on the flag's D input (sign-off, run r21). The hand-off read-back of
+release 1.2 fails on two arcs of the SS timing model: it asks 6.3 ps (in_data[32])
+and 5.1 ps (in_data[33]) more setup than the flat paths, over the 5 ps
+tolerance, so a chip that times the block with the model sees those two
+inputs pessimistically (runs/r21_release_1_2.rst).
+
+No gate of the old logic is left driving nothing. 875 spare cells remain:
+88 AO22x1, 65 AOI21x1, 44 AOI22x1, 88 BUFx2, 131 INVx2, 108 NAND2x1,
+109 NOR2x1, 66 OAI21x1, 44 OAI22x1 and 88 SDFHx1, with the 44 tie cells.
 Every register still lies within 38.3 um of an unused spare.
 
 Hand-off views
