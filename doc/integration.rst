@@ -10,7 +10,8 @@ below), so the outline, the pins, the macros and the supply connections are
 those of release 1.0. Every figure below comes from the layout of run r18
 (final DEF SHA-256 948da7e08823), either from its whole sign-off or from our
 own checks in the same make, unless its row names another source. Release
-1.2 (below) changes only metal and vias, and is not signed off.
+1.2 (below) changes only metal and vias. It was signed off in run r21,
+whose hand-off read-back failed on two timing model arcs (Release 1.2).
 
 Outline
 -------
