@@ -373,8 +373,10 @@ flag. Their paths meet the 270 ps port budget, with 44.4 ps to spare at SS
 on the flag's D input (sign-off, run r21). The hand-off read-back of
 release 1.2 fails on two arcs of the SS timing model: it asks 6.3 ps (in_data[32])
 and 5.1 ps (in_data[33]) more setup than the flat paths, over the 5 ps
-tolerance, so a chip that times the block with the model sees those two
-inputs pessimistically (runs/r21_release_1_2.rst).
+tolerance. The model is written with every other input at its slowest
+transition, and these two inputs meet at one gate of the patch, so a chip
+that drives the other inputs faster than that sees those two inputs about
+6 ps pessimistically (runs/r21_release_1_2.rst).
 
 No gate of the old logic is left driving nothing. 875 spare cells remain:
 88 AO22x1, 65 AOI21x1, 44 AOI22x1, 88 BUFx2, 131 INVx2, 108 NAND2x1,

@@ -177,18 +177,29 @@ sign-off's slack within 0.06 ps in both modes at SS and FF, and every other
 model arc agrees with the flat paths within 0.81 ps at SS and 0.41 ps at FF.
 At FF the same two arcs are 4.58 and 4.32 ps off, inside the tolerance.
 
-Both failing arcs run through the patch: in_data[32] and in_data[33] reach
-opcode_low_set (the NAND2 at cluster 7) on their inverters' long nets, and
-that gate drives 33 um to opcode_zero at cluster 8. The model asks 6.3 and
-5.1 ps more setup than the flat paths, so it is pessimistic, but it is over
-the 5 ps tolerance and the check stays failed. The router's own
-report_checks on the same files agrees with the flat path within 0.2 ps,
-so the difference lies in the model writer. We looked for its cause and
-did not find it. It is not the delay calculator (no change), the NAND2's
-strength (a NAND2x2 in its place in a scratch session left 7.7 ps), or the
-NOR2's input pin (swapping A and B left in_data[32] 6.2 ps off and
-in_data[35] exact). in_data[34] and in_data[35], whose NAND2 stands beside
-the NOR2 at cluster 8, agree within 0.2 ps.
+Both failing arcs run through the patch: in_data[32] and in_data[33] are
+the two inputs of opcode_low_set (the NAND2 at cluster 7), which drives
+33 um to opcode_zero at cluster 8. The model writer characterizes each
+input with every other input at the table's largest transition (319 ps at
+SS), and set_input_transition does not change that. The timer keeps one
+slew at each pin, the worst of the arcs that reach it, so at the NAND2's
+output the slow transition of the other input sets the slew for both, and
+the stages after it are slower. The flat paths of the read-back have every
+port at zero transition. With the other inputs at 319 ps, ``sta`` gives the
+model's figures within 0.08 ps on the flat paths::
+
+    port         corner  model (ps)  flat, others at 0 (ps)  flat, others at 319 ps (ps)
+    in_data[32]  SS      12.90       6.59                    12.95
+    in_data[33]  SS      11.72       6.61                    11.73
+    in_data[32]  FF      -34.27      -38.85                  -34.20
+    in_data[33]  FF      -36.41      -40.73                  -36.33
+
+in_data[34] and in_data[35] share a NAND2 in the same way, but it stands
+beside the NOR2 and drives almost no wire, so the slower slew costs them
+0.2 ps. The model is therefore pessimistic for these two inputs by about
+6 ps at SS wherever the chip drives the other inputs faster than 319 ps.
+The read-back holds every arc to 5 ps against zero-transition paths, so it
+fails; the check stays as it is.
 
 Not checked or open
 -------------------
