@@ -813,8 +813,10 @@ or resized, fill included.
   unused spare of its type nearest to the mean place of what it meets: for
   a standing net that it reads, the pin of that net nearest to the gate,
   since a net can be tapped anywhere along its wires; for an input that it
-  takes over, that input; and the other gates that it is wired to. A chain
-  of gates thus spreads between its ends. The script lifts the spare's
+  takes over, that input; and the other gates that it is wired to. Each
+  wire counts in proportion to the resistance of the cell that drives it
+  (the inverse of its drive strength), so a weak spare sits near what it
+  drives and the standing buffers carry the longer wires. The script lifts the spare's
   inputs off their tie nets, connects it, and reports each spare with its
   distance. A gate of the old logic that then drives nothing stays where it
   is and is listed.

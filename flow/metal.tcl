@@ -96,6 +96,17 @@ proc pin_place {iterm} {
 # wires, so a gate meets a standing net at whichever of the net's pins (its driver or a
 # load) lies nearest to the gate, leaving out the inputs that the patch moves off it; an
 # input that it takes over is met where it stands.
+#
+# Each of these wires counts in proportion to the resistance of the cell that drives it,
+# taken as the inverse of the drive strength in its master's name. The spares are weak
+# x1 and x2 cells, so a gate moves towards what it drives, and the standing buffers and
+# inverters, often x4 to x12, carry the longer wires.
+proc drive {master} {
+  if {![regexp {x(p?)(\d+)} [regsub {_ASAP7.*$} $master {}] -> fraction digits]} {
+    error "metal patch: no drive strength in the master name $master"
+  }
+  return [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+}
 set moved {}
 foreach entry $loads {
   lappend moved [standing_pin [lindex $entry 0]]
@@ -111,8 +122,9 @@ foreach name $gates {
 foreach name $gates {
   foreach {pin source} [dict get $inputs $name] {
     if {$source in $gates} {
-      dict lappend peers $name $source
-      dict lappend peers $source $name
+      set weight [expr {1.0 / [drive [dict get $families $source]]}]
+      dict lappend peers $name [list $source $weight]
+      dict lappend peers $source [list $name $weight]
     } else {
       set iterm [standing_pin $source]
       if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
@@ -124,7 +136,7 @@ foreach name $gates {
           lappend places [pin_place $other]
         }
       }
-      dict lappend nets_met $name $places
+      dict lappend nets_met $name [list $places [expr {1.0 / [drive [[[$iterm getInst] getMaster] getName]]}]]
     }
   }
 }
@@ -137,13 +149,13 @@ foreach entry $loads {
   if {[$iterm getIoType] ne "INPUT"} {
     error "metal patch: $reference is not an input"
   }
-  dict lappend fixed $name [pin_place $iterm]
+  dict lappend fixed $name [list [pin_place $iterm] [expr {1.0 / [drive [dict get $families $name]]}]]
 }
 
 # TARGET PLACES
-# Each gate aims at the mean of what it meets, so a chain of gates spreads evenly between
-# its ends. The first aim is the mean of every pin that the patch meets; each round then
-# takes, for every standing net, its pin nearest to the gate's last aim.
+# Each gate aims at the weighted mean of what it meets, so a chain of gates spreads
+# between its ends. The first aim is the mean of every pin that the patch meets; each
+# round then takes, for every standing net, its pin nearest to the gate's last aim.
 proc nearest {places target} {
   lassign $target tx ty
   set best ""
@@ -158,11 +170,25 @@ proc nearest {places target} {
   }
   return $best
 }
+proc weighted_mean {entries} {
+  set x 0.0
+  set y 0.0
+  set total 0.0
+  foreach entry $entries {
+    lassign $entry place weight
+    set x [expr {$x + $weight * [lindex $place 0]}]
+    set y [expr {$y + $weight * [lindex $place 1]}]
+    set total [expr {$total + $weight}]
+  }
+  return [list [expr {round($x / $total)}] [expr {round($y / $total)}]]
+}
 set points {}
 foreach name $gates {
-  lappend points {*}[dict get $fixed $name]
-  foreach places [dict get $nets_met $name] {
-    lappend points {*}$places
+  foreach entry [dict get $fixed $name] {
+    lappend points [lindex $entry 0]
+  }
+  foreach entry [dict get $nets_met $name] {
+    lappend points {*}[lindex $entry 0]
   }
 }
 if {[llength $points] == 0} {
@@ -174,15 +200,17 @@ foreach name $gates {
 }
 for {set round 0} {$round < 200} {incr round} {
   foreach name $gates {
-    set places [dict get $fixed $name]
-    foreach net_places [dict get $nets_met $name] {
-      lappend places [nearest $net_places [dict get $target $name]]
+    set entries [dict get $fixed $name]
+    foreach entry [dict get $nets_met $name] {
+      lassign $entry places weight
+      lappend entries [list [nearest $places [dict get $target $name]] $weight]
     }
-    foreach peer [dict get $peers $name] {
-      lappend places [dict get $target $peer]
+    foreach entry [dict get $peers $name] {
+      lassign $entry peer weight
+      lappend entries [list [dict get $target $peer] $weight]
     }
-    if {[llength $places] > 0} {
-      dict set target $name [mean $places]
+    if {[llength $entries] > 0} {
+      dict set target $name [weighted_mean $entries]
     }
   }
 }
