@@ -200,7 +200,7 @@ Change after release 1.1
 
 A late functional change made in metal alone on the spare cells of release
 1.1 (specification, Metal-only ECO). The function is closed by the model
-tests and the function checks, the layout by run r21.
+tests and the function checks, the layout by run r22.
 
 ====  ========  ==================================  ========================================  ==============================  ======
 id    severity  failing case                        fix                                       test or run                     status
@@ -222,17 +222,17 @@ G2    major     a patch at the count's own enable   the term goes onto the beat'
 G3    major     a change that adds a register, or   the RTL and the patch compute the valid   the sign-off's equiv on the     closed
                 a patch that reads other signals    flag's next state from the same signals   patched layout against the
                 than the RTL, fails the sign-off's  (accept, the header compare and           resynthesized netlist, and
-                equiv against the resynthesized     in_data[35:32])                           make equiv (run r21)
+                equiv against the resynthesized     in_data[35:32])                           make equiv (run r22)
                 netlist
 G4    major     release 1.1's flow rebuilds         make release-1.1 hands the sub-make the   release 1.0 and 1.1 rebuilt to  closed
                 release 1.0 with git in its own     release 1.0 checked by make release-1.0   their SHA-256 with build/
                 folder, which inside an extracted   (one build of release 1.0 a run)          linked outside the checkout
-                copy under build/ finds no                                                    (runs r20, r21)
+                copy under build/ finds no                                                    (runs r20 to r22)
                 repository
-G5    major     the opcode bits stored with the     the opcode is decoded on the way in, at   run r21: setup through the      closed
-                beat sit about 280 um west of the   the valid flag's D input, whose path had  patch met at SS
-                dropped count, whose path had 86    127 ps to spare; 5 spares
-                ps to spare at SS; RVT spare cells
+G5    major     the opcode bits stored with the     the opcode is decoded on the way in, at   runs r21, r22: setup through    closed
+                beat sit about 280 um west of the   the valid flag's D input, whose path had  patch met at SS; hand-off
+                dropped count, whose path had 86    127 ps to spare; 5 spares, each wire      read-back passes (r22)
+                ps to spare at SS; RVT spare cells  weighted by its driver's resistance
                 75 to 100 um apart carried the
                 term across in about 340 ps, and
                 run r20 missed setup by 261 ps

@@ -10,8 +10,7 @@ below), so the outline, the pins, the macros and the supply connections are
 those of release 1.0. Every figure below comes from the layout of run r18
 (final DEF SHA-256 948da7e08823), either from its whole sign-off or from our
 own checks in the same make, unless its row names another source. Release
-1.2 (below) changes only metal and vias. It was signed off in run r21,
-whose hand-off read-back failed on two timing model arcs (Release 1.2).
+1.2 (below) changes only metal and vias, and was signed off in run r22.
 
 Outline
 -------
@@ -351,7 +350,7 @@ The change is made in metal alone on release 1.1's spare cells. No cell is
 added, removed, moved or resized, fill included, so the base layers, the
 abstract, the pins and the supply connections are those of release 1.1.
 The GDS differs from release 1.1's only on M2 to M7 and V1 to V6
-(run r21, scripts/compare_masks.py), which are the masks that the change
+(run r22, scripts/compare_masks.py), which are the masks that the change
 needs.
 
 Opcode 0 is decoded on the way in, and a no-operation beat is never marked
@@ -361,22 +360,18 @@ valid: the valid flag's D input (u_ingress/beat_valid) takes accept and not
 ================  ===================  =================  ================================
 patch gate        spare cell           place (um)         role
 ================  ===================  =================  ================================
-opcode_high_set   spare_08_NAND2x1_0   104.1, 50.2        in_data[35] or in_data[34] set
-opcode_low_set    spare_07_NAND2x1_3   71.8, 50.0         in_data[33] or in_data[32] set
+opcode_high_set   spare_08_NAND2x1_4   104.8, 50.0        in_data[35] or in_data[34] set
+opcode_low_set    spare_08_NAND2x1_0   104.1, 50.2        in_data[33] or in_data[32] set
 opcode_zero       spare_08_NOR2x1_4    104.4, 50.2        opcode 0
-accept_n          spare_08_INVx2_2     104.5, 50.0        accept, inverted
+accept_n          spare_05_INVx2_4     168.1, 40.8        accept, inverted
 beat_valid_next   spare_05_AOI21x1_0   168.3, 41.0        valid flag's next state
 ================  ===================  =================  ================================
 
 The in_data inputs of the header and the opcode now also reach the valid
-flag. Their paths meet the 270 ps port budget, with 44.4 ps to spare at SS
-on the flag's D input (sign-off, run r21). The hand-off read-back of
-release 1.2 fails on two arcs of the SS timing model: it asks 6.3 ps (in_data[32])
-and 5.1 ps (in_data[33]) more setup than the flat paths, over the 5 ps
-tolerance. The model is written with every other input at its slowest
-transition, and these two inputs meet at one gate of the patch, so a chip
-that drives the other inputs faster than that sees those two inputs about
-6 ps pessimistically (runs/r21_release_1_2.rst).
+flag. Their paths meet the 270 ps port budget, with 74.6 ps to spare at
+SS on the flag's D input (sign-off, run r22).
+The hand-off views of release 1.2 were read back in run r22, and every
+model arc agrees with the flat paths within 0.80 ps at SS and 0.41 ps at FF.
 
 No gate of the old logic is left driving nothing. 875 spare cells remain:
 88 AO22x1, 65 AOI21x1, 44 AOI22x1, 88 BUFx2, 131 INVx2, 108 NAND2x1,

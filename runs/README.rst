@@ -39,4 +39,5 @@ r19_release_1_1           50b4a26  hand-off       +20.3    0        +6.9       0
 r20_first_patch           7c9547b  sign-off       -237.0   -1966    +6.9       0         0      88,235   14,244
 r20_release_1_2           a39c9b8  hand-off       -261.3   -2509    +6.9       0         0      88,235   14,244
 r21_release_1_2           a7a9351  hand-off       +20.3    0        +6.9       0         0      88,235   14,244
+r22_release_1_2           eb468f9  hand-off       +20.3    0        +6.9       0         0      88,235   14,244
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============

@@ -205,8 +205,8 @@ Not checked or open
 -------------------
 
 * The hand-off read-back fails on the two timing model arcs above, so the
-  hand-off of release 1.2 is not complete; the views themselves are
-  written.
+  hand-off of this layout is not complete. Run r22 places that NAND2 beside
+  the NOR2, and its read-back passes.
 
 * The mask comparison sees no SRAM contents, zero-area shapes or cell
   names.
