@@ -174,4 +174,5 @@ Not checked or open
   no-operation beat, survives, and no output can show it by the argument
   given there.
 * The drive-strength weights read the number in a master's name; a cell
-  whose name gives no strength stops the stage.
+  whose name gives no strength stops the stage, and an SRAM output would
+  read as strength 256 (fakeram7_256x256). This patch taps no SRAM net.
