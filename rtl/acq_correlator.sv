@@ -2,6 +2,7 @@
 module acq_correlator (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // Step of the offset slot, from control
   input  logic                 step_valid,
@@ -98,7 +99,25 @@ module acq_correlator (
   logic [511:0] window;
   logic [255:0] x_operand;
 
-  always_ff @(posedge clk) begin
+  // The window and the operand move only on a history read, so each has a gate.
+  logic window_clk;
+  logic operand_clk;
+
+  acq_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (rst | (token_valid[2] & token_read[2])),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  acq_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (rst | (token_valid[3] & token_read[3] & token_root[3] == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (token_valid[2] && token_read[2]) begin
       window_low <= window_high;
       window_high <= history_data[token_antenna[2]];
@@ -107,7 +126,7 @@ module acq_correlator (
 
   assign window = {window_high, window_low};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (token_valid[3] && token_read[3] && token_root[3] == 2'd1)
       x_operand <= 256'(window >> {token_rotate[3], 4'b0000});
   end

@@ -60,6 +60,7 @@ module acq_engine #(
   acq_ingress u_ingress (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_ready_q     (in_ready_q),
@@ -98,6 +99,7 @@ module acq_engine #(
   acq_frontend u_frontend (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .data_valid   (data_valid),
     .data         (data),
     .data_phase   (data_phase),
@@ -197,6 +199,7 @@ module acq_engine #(
   acq_correlator u_correlator (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .step_valid        (step_valid),
     .step_antenna      (step_antenna),
     .step_chunk        (step_chunk),
@@ -282,6 +285,7 @@ module acq_engine #(
   ) u_sorter (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .best           (best),
     .grid_base      (grid_base),
     .threshold      (threshold),

@@ -2,6 +2,7 @@
 module acq_frontend (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        data_valid,
   input  logic [47:0] data,
@@ -74,22 +75,24 @@ module acq_frontend (
       .IN_WIDTH  (12),
       .OUT_WIDTH (18)
     ) u_stage1 (
-      .clk    (clk),
-      .rst    (rst),
-      .shift  (data_valid),
-      .sample (value),
-      .result (half)
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .shift   (data_valid),
+      .sample  (value),
+      .result  (half)
     );
 
     acq_halfband #(
       .IN_WIDTH  (18),
       .OUT_WIDTH (23)
     ) u_stage2 (
-      .clk    (clk),
-      .rst    (rst),
-      .shift  (stage1_valid[2]),
-      .sample (half),
-      .result (quarter)
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .shift   (stage1_valid[2]),
+      .sample  (half),
+      .result  (quarter)
     );
 
     // Round half up and saturate to 8 bits

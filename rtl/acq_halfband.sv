@@ -5,6 +5,7 @@ module acq_halfband #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic                        shift,
   input  logic signed [IN_WIDTH-1:0]  sample,
   output logic signed [OUT_WIDTH-1:0] result     // three cycles after an odd shift
@@ -15,8 +16,16 @@ module acq_halfband #(
   // Zeros are shifted in during reset, so the output does not depend on the
   // state the line powered up in.
   logic signed [IN_WIDTH-1:0] delay [1:6];
+  logic                       delay_clk;
 
-  always_ff @(posedge clk) begin
+  acq_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (shift | rst),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     if (shift | rst) begin
       delay[1] <= rst ? '0 : sample;
       for (int i = 2; i <= 6; i++)

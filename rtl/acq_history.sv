@@ -15,6 +15,17 @@ module acq_history (
   output logic [1:0][255:0] read_data
 );
 
+  // SAMPLE CLOCK GATE
+  // The position and both write buffers move only on a sample, at most one cycle in four.
+  logic sample_clk;
+
+  acq_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (rst | sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
   // WRITE POSITION
 
   logic [9:0] position;                    // next sample, word and place in word
@@ -23,14 +34,14 @@ module acq_history (
 
   assign place = sample_first ? 4'd0 : position[3:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (rst)
       position <= 10'd0;
     else if (sample_valid)
       position <= sample_first ? 10'd1 : position + 10'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (sample_valid && place == 4'd15)
       flush_address <= position[9:4];
   end
@@ -43,7 +54,7 @@ module acq_history (
     logic         write;
 
     // Oldest sample at the bottom once sixteen have passed
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
       if (sample_valid)
         buffer <= {sample[31-16*a -: 16], buffer[255:16]};
     end

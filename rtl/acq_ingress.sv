@@ -2,6 +2,7 @@
 module acq_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Input stream
   input  logic         in_valid,
@@ -114,7 +115,17 @@ module acq_ingress (
 
   // CONFIGURATION REGISTERS
 
-  always_ff @(posedge clk) begin
+  // They load only on a configuration packet taken while idle.
+  logic config_clk;
+
+  acq_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (rst | config_idle),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       window_start <= 16'd0;
       grid_base <= 8'hc0;

@@ -42,28 +42,43 @@ module acq_lane #(
   localparam slot_t LAST_SLOT = '{group: 3'd7, hypothesis: 2'd3, root: 2'd2, antenna: 1'b1};
 
   logic window_clk;
+  logic window_open;
   logic window_busy;
   logic best_done;
 
   // WINDOW CLOCK GATE
+  assign window_open = rst | load_in | window_busy;
+
   acq_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (rst | load_in | window_busy),
+    .enable      (window_open),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
+  );
+
+  // LOAD CLOCK GATE
+  // The live copy loads once an offset, so it has a gate of its own on the root clock. A load
+  // also opens the window gate, so the copy loads in exactly the cycles that it did behind it.
+  logic load_clk;
+
+  acq_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (rst | load_in),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
   );
 
   // LIVE COPY
   logic [19:0] live [48];          // partial j as {I, Q}
 
-  always_ff @(posedge window_clk) begin
+  always_ff @(posedge load_clk) begin
     if (load_in) begin
       for (int j = 0; j < 48; j++)
         live[j] <= partials_in[20*j +: 20];
     end
   end
 
-  always_ff @(posedge window_clk) begin
+  always_ff @(posedge load_clk) begin
     if (load_in) begin
       offset_out <= offset_in;
       first_out <= first_in;
@@ -304,6 +319,9 @@ module acq_lane #(
   // BEST EIGHT
   acq_lane_best u_best (
     .clk        (window_clk),
+    .root_clk   (clk),
+    .window_open (window_open),
+    .scan_en    (scan_en),
     .rst        (rst),
     .clear      (load_in && last_in && offset_in == 7'd0),
     .enter      (stage_valid[STORE] && stage_slot[STORE].antenna && store_last),

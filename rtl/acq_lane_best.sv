@@ -1,6 +1,9 @@
 // The lane's eight best bins of the last pass, best first.
 module acq_lane_best (
   input  logic         clk,
+  input  logic         root_clk,     // ungated, for the list's own gate
+  input  logic         window_open,  // enable of the gate that gives clk
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         clear,
   input  logic         enter,        // a finished bin of the last pass
@@ -71,7 +74,18 @@ module acq_lane_best (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entries load only on an insertion. Their gate takes the root clock and the window
+  // gate's enable as well, so that it stays one gate deep and opens only where clk runs.
+  logic list_clk;
+
+  acq_clock_gate u_list_gate (
+    .clk         (root_clk),
+    .enable      (rst | (window_open & insert_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (insert_valid && above[0]) begin
       entry_energy[0] <= energy;
       entry_tag[0] <= candidate_tag;

@@ -25,7 +25,17 @@ module acq_refstore (
 
   assign packet = {write_samples[7:0], write_samples[15:8], write_samples[23:16], write_samples[31:24]};
 
-  always_ff @(posedge clk) begin
+  // The assembly and its address move only on a reference packet.
+  logic packet_clk;
+
+  acq_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (rst | write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
     if (write_valid)
       assembly <= {packet, assembly[255:32]};
   end
@@ -37,7 +47,7 @@ module acq_refstore (
       write <= write_valid && write_index[2:0] == 3'd7;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (write_valid)
       write_address <= write_index[8:3];
   end

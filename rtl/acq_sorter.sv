@@ -4,6 +4,7 @@ module acq_sorter #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic [LANES-1:0][287:0] best,
   input  logic [7:0]             grid_base,
@@ -56,6 +57,15 @@ module acq_sorter #(
   // HEADS
 
   logic [KEY-1:0] head [SLOTS];
+  logic           head_clk;
+
+  // The heads load only in the HEAD state, once a rank.
+  acq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst | state == HEAD),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
   for (genvar lane = 0; lane < SLOTS; lane++) begin : g_head
     if (lane < LANES) begin : g_used
@@ -65,7 +75,7 @@ module acq_sorter #(
       assign entry = best[lane][36*pointer[lane][2:0] +: 36];
       assign number = 2'(lane);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge head_clk) begin
         if (state == HEAD) begin
           if (pointer[lane][3])
             head[lane] <= '0;
