@@ -1,4 +1,4 @@
-set stage_input 4_cts.odb
+set stage_input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "4_cts.odb"}]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] steps.tcl]

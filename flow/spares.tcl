@@ -198,7 +198,10 @@ proc place_spare_cells {} {
 
   # LEGALIZATION
   # Every cell of the start layout is locked while the spares find free sites around
-  # their cluster site, and gets its own status back afterwards.
+  # their cluster site, and gets its own status back afterwards. With SPARE_LOCK = 0, as
+  # before routing, the legalizer may move the cells around a cluster instead, so that a
+  # cluster in a crowded place is not strung out over a long tie net.
+  set lock [expr {![info exists ::env(SPARE_LOCK)] || $::env(SPARE_LOCK)}]
   array set spare_name {}
   foreach inst $spares {
     set spare_name([$inst getName]) 1
@@ -207,7 +210,9 @@ proc place_spare_cells {} {
   foreach inst [$block getInsts] {
     if {![info exists spare_name([$inst getName])]} {
       lappend standing [list $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
-      $inst setPlacementStatus LOCKED
+      if {$lock} {
+        $inst setPlacementStatus LOCKED
+      }
     }
   }
   detailed_placement
@@ -219,9 +224,10 @@ proc place_spare_cells {} {
       lappend moved [$inst getName]
     }
   }
-  if {[llength $moved] > 0} {
+  if {$lock && [llength $moved] > 0} {
     error "spares: [llength $moved] cells of the start layout moved, such as [join [lrange $moved 0 4] ", "]"
   }
+  puts "Spares: [llength $moved] other cells moved in legalization"
 
   # The database refuses new connections to a dont_touch cell or net, so a fix clears the
   # mark on the spare and its tie net before rewiring them.
