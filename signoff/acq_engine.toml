@@ -63,12 +63,20 @@ output_pct = [0.0, 40.0]
 sources.VDD = [["M9", 21.6, 25.0], ["M9", 21.6, 75.0], ["M9", 21.6, 125.0], ["M9", 21.6, 175.0], ["M9", 21.6, 225.0], ["M9", 75.6, 25.0], ["M9", 75.6, 75.0], ["M9", 75.6, 125.0], ["M9", 75.6, 175.0], ["M9", 75.6, 225.0], ["M9", 129.6, 25.0], ["M9", 129.6, 75.0], ["M9", 129.6, 125.0], ["M9", 129.6, 175.0], ["M9", 129.6, 225.0], ["M9", 183.6, 25.0], ["M9", 183.6, 75.0], ["M9", 183.6, 125.0], ["M9", 183.6, 175.0], ["M9", 183.6, 225.0], ["M9", 237.6, 25.0], ["M9", 237.6, 75.0], ["M9", 237.6, 125.0], ["M9", 237.6, 175.0], ["M9", 237.6, 225.0], ["M9", 291.6, 25.0], ["M9", 291.6, 75.0], ["M9", 291.6, 125.0], ["M9", 291.6, 175.0], ["M9", 291.6, 225.0], ["M9", 345.6, 25.0], ["M9", 345.6, 75.0], ["M9", 345.6, 125.0], ["M9", 345.6, 175.0], ["M9", 345.6, 225.0]]
 sources.VSS = [["M9", 48.6, 25.0], ["M9", 48.6, 75.0], ["M9", 48.6, 125.0], ["M9", 48.6, 175.0], ["M9", 48.6, 225.0], ["M9", 102.6, 25.0], ["M9", 102.6, 75.0], ["M9", 102.6, 125.0], ["M9", 102.6, 175.0], ["M9", 102.6, 225.0], ["M9", 156.6, 25.0], ["M9", 156.6, 75.0], ["M9", 156.6, 125.0], ["M9", 156.6, 175.0], ["M9", 156.6, 225.0], ["M9", 210.6, 25.0], ["M9", 210.6, 75.0], ["M9", 210.6, 125.0], ["M9", 210.6, 175.0], ["M9", 210.6, 225.0], ["M9", 264.6, 25.0], ["M9", 264.6, 75.0], ["M9", 264.6, 125.0], ["M9", 264.6, 175.0], ["M9", 264.6, 225.0], ["M9", 318.6, 25.0], ["M9", 318.6, 75.0], ["M9", 318.6, 125.0], ["M9", 318.6, 175.0], ["M9", 318.6, 225.0]]
 
-# METAL-ONLY ECO
-# Release 1.2 is the release 1.1 layout with the no-operation patch made in metal on its
-# spare cells. Its start is that layout, rebuilt from the release commit and checked
-# against its released SHA-256 by the flow (make release-1.1), so that a clean checkout's
-# make signoff builds the start, the resynthesized netlist and the patched layout in one
-# run. Every cell, fill included, keeps its master and place.
+# RELEASE 2.0
+# Release 2.0 is a new layout of release 1.2's function at lower power, and a drop-in
+# replacement of release 1.2 for the chip. The start is the release 1.2 layout, rebuilt
+# from its commit and checked against its released SHA-256 by the flow (make release-1.2),
+# and the chip sees the same ports, pin shapes and order, and outline. Every base layer
+# may change.
 [frozen]
-start = "build/release-1.1/source/build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+start = "build/release-1.2/source/build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.2 in the chip without a change to the chip's floorplan or wiring"
+
+# POWER AT THE WORKLOAD
+# Release 1.2 took 101.7 mW at the workload (run r22); release 2.0 is held 10% below it,
+# on the same workload run at the same corner.
+[[goal]]
+figure = "power_mw"
+max = 91.5
