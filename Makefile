@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/release.mk
 -include flow/flow.mk
 include flow/handoff.mk
+include flow/dropin.mk
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs rather than on their dates. The stamp is rewritten, and so becomes newer
