@@ -82,6 +82,12 @@ set_clock_latency 0 [get_clocks clk]
 # swept away.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# LAYOUT ESTIMATE
+# The wire price charges a signal that is read in both phases for its second tree of wires, so logic that can take
+# a flop's QN reads it directly and the inverter behind the flop goes. Registers keep their polarity. The same
+# figure also prices long wires and builds timed array reads as multiplexer trees.
+set_layout_estimate -figures {wire_price 0.5}
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
 
