@@ -101,11 +101,22 @@ proc pin_place {iterm} {
 # taken as the inverse of the drive strength in its master's name. The spares are weak
 # x1 and x2 cells, so a gate moves towards what it drives, and the standing buffers and
 # inverters, often x4 to x12, carry the longer wires.
+#
+# A block has no strength in its name (fakeram7_256x256 would read as x256), and the SRAMs'
+# Liberty gives a read delay that does not change with load, so an SRAM output counts as
+# x1, the weakest cell that the flow places, and a tap of it stays short.
 proc drive {master} {
   if {![regexp {x(p?)(\d+)} [regsub {_ASAP7.*$} $master {}] -> fraction digits]} {
     error "metal patch: no drive strength in the master name $master"
   }
   return [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+}
+proc cell_drive {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1.0
+  }
+  return [drive [$master getName]]
 }
 set moved {}
 foreach entry $loads {
@@ -136,7 +147,7 @@ foreach name $gates {
           lappend places [pin_place $other]
         }
       }
-      dict lappend nets_met $name [list $places [expr {1.0 / [drive [[[$iterm getInst] getMaster] getName]]}]]
+      dict lappend nets_met $name [list $places [expr {1.0 / [cell_drive [$iterm getInst]]}]]
     }
   }
 }

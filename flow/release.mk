@@ -2,13 +2,20 @@
 # Each release's layout is rebuilt from its commit and must come out byte for byte as
 # signed off. The layout scripts that this checkout keeps for a release's stages replace
 # the commit's own copies, so the SHA-256 check holds them to the release too. The
-# sub-make gets none of this make's variables but those named, so that the release builds
-# as it did.
+# sub-make starts from an empty environment, keeping only those variables of
+# RELEASE_ENVIRONMENT that are set, and gets none of this make's variables but its
+# arguments, so that the release builds as it did whatever a later flow exports.
 RELEASE_THREADS = 8
 RELEASE_ROOT := $(abspath $(or $(BUILD),build))
+RELEASE_ENVIRONMENT = PATH HOME LANG TMPDIR PYENV_ROOT FLOW_HOME
+release_environment = $(foreach name,$(RELEASE_ENVIRONMENT),$${$(name)+"$(name)=$$$(name)"})
+
+# The stamps and checked files of the given releases, which a sub-make must leave as they
+# are.
+release_stamps = $(foreach release,$(1),$(addprefix $(RELEASE_$(release)_DIR)/,commit.txt scripts.sha final.def.sha256))
 
 # $(1) is the release, with its COMMIT, the SHA256 of its final DEF, the SCRIPTS taken from
-# this checkout and the ARGUMENTS of its sub-make.
+# this checkout, the ARGUMENTS of its sub-make and the files of earlier releases GIVEN to it.
 define release_rules
 RELEASE_$(1)_DIR := $(RELEASE_ROOT)/release-$(1)
 RELEASE_$(1)_SOURCE := $$(RELEASE_$(1)_DIR)/source
@@ -38,9 +45,17 @@ $$(RELEASE_$(1)_CHECKED): $$(RELEASE_$(1)_DIR)/commit.txt $$(RELEASE_$(1)_DIR)/s
 	fi
 	@for file in $$(RELEASE_$(1)_SCRIPTS); do cp -p $$$$file $$(RELEASE_$(1)_SOURCE)/$$$$file || exit 1; done
 	@echo "release $(1): building the layout of $$(RELEASE_$(1)_COMMIT) in $$(RELEASE_$(1)_SOURCE)"
-	@cd $$(RELEASE_$(1)_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD \
-		$$(MAKE) final THREADS=$$(RELEASE_THREADS) $$(RELEASE_$(1)_ARGUMENTS) > $$(RELEASE_$(1)_DIR)/make.log 2>&1 \
-		|| { tail -n 30 $$(RELEASE_$(1)_DIR)/make.log >&2; echo "release $(1): build failed" >&2; exit 1; }
+	@touch $$(RELEASE_$(1)_DIR)/make.start
+	@cd $$(RELEASE_$(1)_SOURCE) && env -i $$(release_environment) \
+		$$(MAKE) final THREADS=$$(RELEASE_THREADS) $$(RELEASE_$(1)_ARGUMENTS) > $$(RELEASE_$(1)_DIR)/make.log 2>&1; \
+	status=$$$$?; \
+	[ $$$$status -eq 0 ] || tail -n 30 $$(RELEASE_$(1)_DIR)/make.log >&2; \
+	for file in $$(RELEASE_$(1)_GIVEN); do \
+		if [ ! -f $$$$file ] || [ $$$$file -nt $$(RELEASE_$(1)_DIR)/make.start ]; then \
+			echo "release $(1): the sub-make remade or removed $$$$file, which it must take as given" >&2; status=1; \
+		fi; \
+	done; \
+	[ $$$$status -eq 0 ] || { echo "release $(1): build failed" >&2; exit 1; }
 	@sum=$$$$(sha256sum < $$(RELEASE_$(1)_LAYOUT)/final.def | cut -d ' ' -f 1); \
 	if [ "$$$$sum" != '$$(RELEASE_$(1)_SHA256)' ]; then \
 		echo "release $(1): final DEF SHA-256 $$$$sum, not $$(RELEASE_$(1)_SHA256)" >&2; exit 1; \
@@ -73,5 +88,22 @@ RELEASE_1.1_SCRIPTS = $(addprefix flow/,setup.tcl steps.tcl kit.tcl sram_drivers
 RELEASE_1.1_COMMIT = 50b4a26b2d1c9a84ad2cbc81ddab61c9e4dac0fc
 RELEASE_1.1_SHA256 = 948da7e088235c7453e2be3de31ca154f57657dcbfd0fd338ba7d07f634bb8ff
 RELEASE_1.1_ARGUMENTS = RELEASE_DIR=$(RELEASE_1.0_DIR)
+RELEASE_1.1_GIVEN = $(call release_stamps,1.0)
 $(eval $(call release_rules,1.1))
 $(RELEASE_1.1_CHECKED): $(RELEASE_1.0_CHECKED)
+
+# RELEASE 1.2
+# The metal-only patch of the no-operation packets on release 1.1. The commit's flow takes
+# releases 1.0 and 1.1 from RELEASE_ROOT, so it is handed the two checked above. Its own
+# release rules then find their stamps as they are, since every script of the lists of
+# releases 1.0 and 1.1 is copied in too, and rebuild neither.
+RELEASE_1.2_COMMIT = eb468f9780e8ea4da5677b3ce2ad4d58a1ee30aa
+RELEASE_1.2_SHA256 = 5b75ca7ed8508a0b156c9df62f4c5823a6fd4d2f59b5b348de6e4b525f78903f
+RELEASE_1.2_SCRIPTS = $(sort $(RELEASE_1.0_SCRIPTS) $(RELEASE_1.1_SCRIPTS) \
+  $(addprefix flow/,metal.tcl gds.py picture.tcl paths.tcl) \
+  $(addprefix scripts/,check_slices.py check_floorplan.py check_spares.py check_clock_tree.py clock_arrivals.tcl \
+    compare_masks.py))
+RELEASE_1.2_ARGUMENTS = RELEASE_ROOT=$(RELEASE_ROOT)
+RELEASE_1.2_GIVEN = $(call release_stamps,1.0 1.1)
+$(eval $(call release_rules,1.2))
+$(RELEASE_1.2_CHECKED): $(RELEASE_1.1_CHECKED)
