@@ -39,6 +39,7 @@ set labels [dict create \
   sram_inputs   "SRAM inputs" \
   input_stream  "input stream ports" \
   result_stream "result stream ports" \
+  gate_enables  "clock gate enables" \
   scan          "scan" \
   other         "other" \
   all           "whole design"]
@@ -61,6 +62,8 @@ dict set func_groups input_stream [list \
 dict set func_groups result_stream [list \
   [list -from [found ports out_ready]] \
   [list -to [found ports {out_valid out_data[*]}]]]
+dict set func_groups gate_enables [list \
+  [list -to [found pins */u_icg*/ENA]]]
 dict set func_groups scan [list \
   [list -from $scan_ports] \
   [list -to [found pins */SI]] \
