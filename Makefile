@@ -63,9 +63,12 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
-signoff: final $(NETLIST)
+# The frozen check starts from the rebuilt release 1.2 layout, and the drop-in figures are
+# the sign-off's own, held to release 1.2's.
+signoff: final $(NETLIST) $(RELEASE_1.2_CHECKED)
 	@status=0; \
 	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PYTHON) scripts/check_dropin.py $(dir $(SIGNOFF_REPORT)) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
