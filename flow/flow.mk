@@ -63,8 +63,11 @@ CTS_WIRE_LAYER = M5
 CTS_TRIALS = 30:BUFx24_ASAP7_75t_SL 30:BUFx16f_ASAP7_75t_SL 25:BUFx24_ASAP7_75t_SL \
   25:BUFx16f_ASAP7_75t_SL 20:BUFx24_ASAP7_75t_SL 20:BUFx16f_ASAP7_75t_SL
 CTS_LATEST_AIM = 355
-CTS_GATE_FANOUT = 16
-CTS_GATE_SPAN = 10
+# The trunk clocks every gate copy in every cycle, whatever its enable, so clusters of 24
+# registers rather than release 1.0's 16 took 386 copies and 1.6 mW off the workload's power
+# (run r24, trial C).
+CTS_GATE_FANOUT = 24
+CTS_GATE_SPAN = 12
 CTS_GATE_BUFFER = BUFx6f_ASAP7_75t_SL
 CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_SRAM_LEAD = 35
