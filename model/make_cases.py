@@ -869,7 +869,8 @@ def main(argv):
         names = sorted(os.listdir(outdir))
         stale = [n for n in names
                  if not filecmp.cmp(os.path.join(outdir, n), os.path.join(DEFAULT_OUT, n), shallow=False)]
-        extra = sorted(set(os.listdir(DEFAULT_OUT)) - set(names))
+        extra = sorted(name for name in set(os.listdir(DEFAULT_OUT)) - set(names)
+                       if os.path.isfile(os.path.join(DEFAULT_OUT, name)))
         shutil.rmtree(outdir)
         for name in stale + extra:
             print("stale:", name)
