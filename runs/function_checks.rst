@@ -300,4 +300,16 @@ register differed in 49 cycles, one for each no-operation packet. This is
 an argument with one trace, not a proof. Bit 35 is the weakest point
 caught: only the dropped count of no_operation's word 0 shows it.
 
+``make equiv-mutant`` then compared the synthesized netlist with that of
+the survivor at the outputs and SRAM pins, from the same reset of 16 cycles,
+with registers free. The equivalence checker found no trace and no proof,
+and ended undecided (exit 2) after 641 s, which the target counts as a
+failure. It ended the same way with a longer search (1,583 s) and on the
+ingress, front end, history and reference store alone. The proof would need
+the relation that each beat and filter register differs between the two
+designs only while the valid bit that follows it is low, which its search
+did not find. The same job refutes a mutant that never sets beat_valid in
+10 s, with a difference at out_data[10] after 52 cycles. The survivor's
+harmlessness therefore still rests on the argument above.
+
 Not run on the mutants: the four-state, scan shift and gate-level runs.
