@@ -3,6 +3,7 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import shutil
 import statistics
 import subprocess
 import sys
@@ -26,6 +27,21 @@ def measure(args, mode, sdc, corner):
     if result.returncode != 0 or not output.exists():
         raise RuntimeError(f"{mode} at {corner}: the timing run failed, see {log}")
     return read(output)
+
+
+def spef_copy(source, folder):
+    # The router's SPEF names '/' as its divider, and its flat instance names hold '/' as
+    # well, so the timer would split those names and leave most nets without wires. The
+    # copy names a divider that no name holds.
+    target = folder / "parasitics.spef"
+    with open(source) as original, open(target, "w") as copy:
+        for line in original:
+            if line.startswith("*DIVIDER"):
+                copy.write("*DIVIDER |\n")
+                shutil.copyfileobj(original, copy)
+                break
+            copy.write(line)
+    return target
 
 
 def read(path):
@@ -94,6 +110,8 @@ def main():
              ["func=constraints/func.sdc", "shift=constraints/shift.sdc"]]
     corners = args.corner or ["SS", "FF"]
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.parasitics not in ("estimate", "extract"):
+        args.parasitics = spef_copy(pathlib.Path(args.parasitics), args.out)
     runs = [(mode, ROOT / sdc, corner) for mode, sdc in modes for corner in corners]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         futures = {run: pool.submit(measure, args, *run) for run in runs}

@@ -33,7 +33,15 @@ source $platform/setRC.tcl
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } elseif {[file exists $::env(CLOCK_PARASITICS)]} {
+  sta::set_path_divider |
   read_spef $::env(CLOCK_PARASITICS)
+  sta::set_path_divider /
+  with_output_to_variable annotation { report_parasitic_annotation }
+  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  set nets [llength [[ord::get_db_block] getNets]]
+  if {$unannotated > 0.01 * $nets} {
+    error "$unannotated of $nets nets have no parasitics from $::env(CLOCK_PARASITICS)"
+  }
 } else {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
