@@ -63,15 +63,30 @@ foreach gate $sram_gates {
 # A gate with thousands of registers behind it would sit a whole subtree ahead of them.
 # Each gate is copied instead, one copy for each cluster of nearby registers, and each
 # copy drives its cluster through one buffer beside it, since ICGx1 is too weak to drive
-# the cluster itself. The tree is then built down to the gates' clock pins.
-set leaf_master [$db findMaster $::env(CTS_GATE_BUFFER)]
+# the cluster itself. With CTS_GATE_LEAF = none the gates and copies are CTS_GATE_CELL
+# instead and drive their clusters without a buffer. The tree is then built down to the
+# gates' clock pins. Both settings have defaults, since release 1.0's flow sets neither.
+set gate_leaf [expr {[info exists ::env(CTS_GATE_LEAF)] ? $::env(CTS_GATE_LEAF) : "buffer"}]
+if {$gate_leaf ni {buffer none}} {
+  error "CTS_GATE_LEAF is $gate_leaf, not buffer or none"
+}
+if {$gate_leaf eq "buffer"} {
+  set leaf_master [$db findMaster $::env(CTS_GATE_BUFFER)]
+  set copy_master $gate_master
+} else {
+  set cell [expr {[info exists ::env(CTS_GATE_CELL)] ? $::env(CTS_GATE_CELL) : "ICGx1_ASAP7_75t_SL"}]
+  set copy_master [$db findMaster $cell]
+  if {$copy_master eq "NULL" || ![string match ICG* $cell]} {
+    error "CTS_GATE_CELL $cell is no clock gate of the kit"
+  }
+}
 set copies 0
 set pairs {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $sram_gates $inst] >= 0} {
     continue
   }
-  $inst swapMaster $gate_master
+  $inst swapMaster $copy_master
   set output [[$inst findITerm GCLK] getNet]
   set sinks [lmap iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -84,7 +99,7 @@ foreach inst [$block getInsts] {
       set copy $inst
       set gate_net $output
     } else {
-      set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+      set copy [odb::dbInst_create $block $copy_master "[$inst getName]_copy$index"]
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
@@ -92,10 +107,14 @@ foreach inst [$block getInsts] {
       [$copy findITerm GCLK] connect $gate_net
       incr copies
     }
-    set leaf [odb::dbInst_create $block $leaf_master "[$inst getName]_leaf$index"]
-    [$leaf findITerm A] connect $gate_net
-    set leaf_net [odb::dbNet_create $block "[$output getName]_leaf$index"]
-    [$leaf findITerm Y] connect $leaf_net
+    if {$gate_leaf eq "buffer"} {
+      set leaf [odb::dbInst_create $block $leaf_master "[$inst getName]_leaf$index"]
+      [$leaf findITerm A] connect $gate_net
+      set leaf_net [odb::dbNet_create $block "[$output getName]_leaf$index"]
+      [$leaf findITerm Y] connect $leaf_net
+    } else {
+      set leaf_net $gate_net
+    }
     set x 0
     set y 0
     foreach sink $group {
@@ -108,10 +127,12 @@ foreach inst [$block getInsts] {
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
     $copy setLocation [expr {$x - [[$copy getMaster] getWidth]}] $y
-    $leaf setLocation $x $y
     $copy setPlacementStatus PLACED
-    $leaf setPlacementStatus PLACED
-    lappend pairs [list $copy $leaf]
+    if {$gate_leaf eq "buffer"} {
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      lappend pairs [list $copy $leaf]
+    }
     incr index
   }
   puts [format "  %-60s %5d registers, %3d copies" [string map {\\ ""} [$inst getName]] \
