@@ -7,7 +7,7 @@ NETLIST := $(SYNTH_DIR)/acq_engine.v
 
 # Stages that 'make' builds by default. The layout's make include adds its own.
 STAGES := synth
-LAYOUT_STAGES := floorplan place cts spares route eco final
+LAYOUT_STAGES := floorplan place cts spares route eco recover final
 
 .DEFAULT_GOAL := all
 .PHONY: all synth clean FORCE $(LAYOUT_STAGES)

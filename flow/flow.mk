@@ -51,7 +51,8 @@ SETUP_MARGIN = 0
 # Clock tree. The builder is tried with each skew bound (ps) and root cell in turn, until
 # the latest register is clocked within the aim (ps, placement estimate, late derate).
 # Clock gates are copied for clusters of at most CTS_GATE_FANOUT registers within
-# CTS_GATE_SPAN um (x plus y), each copy driving its cluster through one buffer. SRAMs are
+# CTS_GATE_SPAN um (x plus y), each copy driving its cluster itself or through one buffer
+# (CTS_GATE_LEAF = buffer, release 1.0's). SRAMs are
 # aimed CTS_SRAM_LEAD ps before their drivers, but no earlier than CTS_SRAM_WINDOW ps
 # before the latest register, on the routed tree; on the placement estimate the aim is
 # CTS_SRAM_ROUTE_SHIFT ps later. Their gates tap the tree within CTS_SRAM_REACH um, counting
@@ -63,21 +64,26 @@ CTS_WIRE_LAYER = M5
 CTS_TRIALS = 30:BUFx24_ASAP7_75t_SL 30:BUFx16f_ASAP7_75t_SL 25:BUFx24_ASAP7_75t_SL \
   25:BUFx16f_ASAP7_75t_SL 20:BUFx24_ASAP7_75t_SL 20:BUFx16f_ASAP7_75t_SL
 CTS_LATEST_AIM = 355
-# The trunk clocks every gate copy in every cycle, whatever its enable, so clusters of 24
-# registers rather than release 1.0's 16 took 386 copies and 1.6 mW off the workload's power
-# (run r24, trial C).
-CTS_GATE_FANOUT = 24
+# Each copy is an ICGx4 that drives its cluster without a leaf buffer (CTS_GATE_LEAF), which
+# took 5.3 mW off the workload's clock power on release 1.0's placement. The trunk clocks
+# every gate copy in every cycle, whatever its enable, so clusters are larger than release
+# 1.0's 16 registers within 10 um, and the mean register arrival stays that of release 1.2.
+CTS_GATE_LEAF = none
+CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+CTS_GATE_FANOUT = 20
 CTS_GATE_SPAN = 12
 CTS_GATE_BUFFER = BUFx6f_ASAP7_75t_SL
 CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_SRAM_LEAD = 35
 CTS_SRAM_WINDOW = 52
-CTS_SRAM_ROUTE_SHIFT = 10
+# The tap constants were measured again on trees without leaf buffers (run r24): the feed
+# buffer's delay is 25 ps, not 15, and the routed tree moves the taps 5 ps, not 10.
+CTS_SRAM_ROUTE_SHIFT = 5
 CTS_SRAM_REACH = 40
-CTS_SRAM_FEED_REACH = 80
+CTS_SRAM_FEED_REACH = 120
 CTS_SRAM_WIRE_DELAY = 0.25
-CTS_SRAM_FEED_DELAY = 15
-CTS_SRAM_FEED_WIRE_DELAY = 0.15
+CTS_SRAM_FEED_DELAY = 25
+CTS_SRAM_FEED_WIRE_DELAY = 0.14
 CTS_SRAM_PATH_DELAY = 54
 CTS_SRAM_TOLERANCE = 6
 HOLD_MARGIN = 5
@@ -98,6 +104,17 @@ SPARE_CHECK_OPTIONS = --cells '$(SPARE_CELLS)' --vt $(SPARE_VT) --reach $(SPARE_
 # Routing
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
+# Power recovery
+# Cells on paths with slack take a slower Vt after the post-route repair. Setup at SS stays
+# at RECOVER_SETUP_MARGIN ps or more, hold at HOLD_MARGIN ps at SS and FF, and slew and load
+# within SLEW_MARGIN and CAP_MARGIN percent of their limits, or at the repaired layout's own
+# figures where those are worse. The SLVT share must end at RECOVER_SLVT_SHARE percent or
+# less. RECOVER_ACTIVITY may name a sign-off activity file for the report's power at TT;
+# empty gives the default activity, and the choice of cells does not depend on it.
+RECOVER_SETUP_MARGIN = 20
+RECOVER_SLVT_SHARE = 25
+RECOVER_ACTIVITY =
+
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION LANE_PITCH LANE_CHANNEL_MIN BANK_Y BAND_STORE_X \
   CLOCK_PIN_X RESET_PIN_Y STREAM_PIN_SPAN SCAN_PIN_SPAN HOLD_CELLS HOLD_BUFFER REPAIR_GROWTH \
   MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE
@@ -105,11 +122,12 @@ PDN_SETTINGS = PDN_M5_PITCH PDN_M6M7_PITCH PDN_MESH_PITCH
 PLACE_SETTINGS = PLACE_DENSITY SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 REPORT_SETTINGS = IR_BUMP_PITCH IR_BUMP_SIZE
 CTS_SETTINGS = CTS_WIRE_LAYER CTS_TRIALS \
-  CTS_LATEST_AIM CTS_GATE_FANOUT CTS_GATE_SPAN CTS_GATE_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEAD CTS_SRAM_WINDOW CTS_SRAM_ROUTE_SHIFT \
+  CTS_LATEST_AIM CTS_GATE_LEAF CTS_GATE_CELL CTS_GATE_FANOUT CTS_GATE_SPAN CTS_GATE_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEAD CTS_SRAM_WINDOW CTS_SRAM_ROUTE_SHIFT \
   CTS_SRAM_REACH CTS_SRAM_FEED_REACH CTS_SRAM_WIRE_DELAY CTS_SRAM_FEED_DELAY CTS_SRAM_FEED_WIRE_DELAY CTS_SRAM_PATH_DELAY CTS_SRAM_TOLERANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MACRO_HALO_X
 ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 SPARE_SETTINGS = SPARE_CELLS SPARE_TIES SPARE_VT SPARE_REACH SPARE_PITCH
 ECO_SETTINGS = HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
+RECOVER_SETTINGS = RECOVER_SETUP_MARGIN RECOVER_SLVT_SHARE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 LAYOUT_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPORT_SETTINGS) \
   $(CTS_SETTINGS) $(SPARE_SETTINGS) $(ROUTE_SETTINGS)
 
@@ -179,8 +197,12 @@ $(LAYOUT)/5_route.sha: STAMP_WORDS = $(call stamp_words,$(ROUTE_SETTINGS))
 $(LAYOUT)/5_1_eco.sha: $(LAYOUT)/5_route.sha
 $(LAYOUT)/5_1_eco.sha: STAMP_FILES = $(LAYOUT)/5_route.sha flow/repair.tcl flow/steps.tcl
 $(LAYOUT)/5_1_eco.sha: STAMP_WORDS = $(call stamp_words,$(ECO_SETTINGS) ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS)
-$(LAYOUT)/6_final.sha: $(LAYOUT)/5_1_eco.sha
-$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_1_eco.sha flow/final.tcl flow/steps.tcl
+$(LAYOUT)/5_3_recover.sha: $(LAYOUT)/5_1_eco.sha
+$(LAYOUT)/5_3_recover.sha: STAMP_FILES = $(LAYOUT)/5_1_eco.sha $(FUNC_SDC) flow/setup.tcl flow/kit.tcl \
+  flow/extract.tcl flow/recover.tcl flow/power.tcl $(RECOVER_ACTIVITY)
+$(LAYOUT)/5_3_recover.sha: STAMP_WORDS = $(call stamp_words,$(RECOVER_SETTINGS) RECOVER_ACTIVITY)
+$(LAYOUT)/6_final.sha: $(LAYOUT)/5_3_recover.sha
+$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_3_recover.sha flow/final.tcl flow/steps.tcl
 $(LAYOUT)/6_final.sha: STAMP_WORDS =
 
 # STAGES
@@ -254,7 +276,27 @@ $(LAYOUT)/5_1_eco.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
 $(LAYOUT)/5_1_eco.odb: $(LAYOUT)/5_1_eco.sha $(LAYOUT)/5_route.odb
 	$(call run_stage,flow/repair.tcl)
 	@head -n 1 $(LAYOUT)/reports/5_1_eco.rpt
-$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_1_eco.odb
+# The recovery is timed on OpenROAD's extraction of the repaired DEF, as the sign-off times.
+$(LAYOUT)/5_3_recover_start.spef: private export EXTRACT_DEF = $(LAYOUT)/5_1_eco.def
+$(LAYOUT)/5_3_recover_start.spef: private export EXTRACT_SPEF = $(LAYOUT)/5_3_recover_start.spef
+$(LAYOUT)/5_3_recover_start.spef: private export THREADS := $(THREADS)
+$(LAYOUT)/5_3_recover_start.spef: $(LAYOUT)/5_3_recover.sha $(LAYOUT)/5_1_eco.def
+	@mkdir -p $(LAYOUT_LOGS)
+	@rm -f $@
+	$(OPENROAD) -no_init -exit flow/extract.tcl > $(LAYOUT_LOGS)/5_3_extract.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_LOGS)/5_3_extract.log >&2; rm -f $@; exit 1; }
+$(LAYOUT)/5_3_recover.odb: private export RECOVER_INPUT = 5_1_eco.odb
+$(LAYOUT)/5_3_recover.odb: private export RECOVER_SPEF = $(LAYOUT)/5_3_recover_start.spef
+$(LAYOUT)/5_3_recover.odb: private export RECOVER_SETUP_MARGIN := $(RECOVER_SETUP_MARGIN)
+$(LAYOUT)/5_3_recover.odb: private export RECOVER_SLVT_SHARE := $(RECOVER_SLVT_SHARE)
+$(LAYOUT)/5_3_recover.odb: private export RECOVER_ACTIVITY := $(if $(RECOVER_ACTIVITY),$(abspath $(RECOVER_ACTIVITY)))
+$(LAYOUT)/5_3_recover.odb: private export THREADS := $(THREADS)
+$(LAYOUT)/5_3_recover.odb: $(LAYOUT)/5_3_recover.sha $(LAYOUT)/5_1_eco.odb $(LAYOUT)/5_3_recover_start.spef
+	$(call run_stage,flow/recover.tcl)
+	@head -n 2 $(LAYOUT)/reports/5_3_recover.rpt
+$(LAYOUT)/reports/5_3_recover.rpt $(LAYOUT)/reports/5_3_power.rpt: $(LAYOUT)/5_3_recover.odb
+$(LAYOUT)/6_final.odb: private export FINAL_INPUT = 5_3_recover.odb
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_3_recover.odb
 	$(call run_stage,flow/final.tcl)
 
 # The DEF files, the netlists and the reports come with their stage's database.
@@ -367,8 +409,8 @@ place_checks: $(LAYOUT)/3_checks.log
 
 # Each later stage brings its checks. A failed check stops the target, not the next stage,
 # which depends on the database alone.
-STAGES += cts spares route eco final
-.PHONY: cts cts_checks cts_clock spares route route_checks eco eco_checks final final_checks final_gds \
+STAGES += cts spares route eco recover final
+.PHONY: cts cts_checks cts_clock spares route route_checks eco eco_checks recover final final_checks final_gds \
   final_picture final_clock paths
 cts: $(LAYOUT)/4_cts.odb cts_checks cts_clock
 cts_checks: $(LAYOUT)/4_checks.log
@@ -377,6 +419,7 @@ spares: $(LAYOUT)/4_1_spares.odb
 route: $(LAYOUT)/5_route.odb route_checks
 route_checks: $(LAYOUT)/5_checks.log
 eco: $(LAYOUT)/5_1_eco.odb eco_checks
+recover: $(LAYOUT)/5_3_recover.odb
 eco_checks: $(LAYOUT)/5_1_checks.log
 final: $(LAYOUT)/6_final.odb place_checks route_checks eco_checks final_checks final_gds final_picture final_clock \
   paths
