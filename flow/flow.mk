@@ -75,12 +75,16 @@ CTS_GATE_SPAN = 12
 CTS_GATE_BUFFER = BUFx6f_ASAP7_75t_SL
 CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_SRAM_LEAD = 35
-CTS_SRAM_WINDOW = 52
+CTS_SRAM_WINDOW = 40
 # The tap constants were measured again on trees without leaf buffers (run r24): the feed
-# buffer's delay is 25 ps, not 15, and the routed tree moves the taps 5 ps, not 10.
-CTS_SRAM_ROUTE_SHIFT = 5
+# buffer's delay is 25 ps, not 15, and routing left the SRAMs 12 ps further ahead of their
+# drivers than the estimate. A feed of 108 um landed 38 ps earlier than its estimate, past
+# the reach over which the feed constants were measured, so feeds stop at 100 um. Without
+# leaf buffers the registers spread over about 36 ps, so the SRAMs keep within 40 ps of the
+# latest register rather than 52, to hold the 60 ps window.
+CTS_SRAM_ROUTE_SHIFT = 12
 CTS_SRAM_REACH = 40
-CTS_SRAM_FEED_REACH = 120
+CTS_SRAM_FEED_REACH = 100
 CTS_SRAM_WIRE_DELAY = 0.25
 CTS_SRAM_FEED_DELAY = 25
 CTS_SRAM_FEED_WIRE_DELAY = 0.14
@@ -105,13 +109,15 @@ SPARE_CHECK_OPTIONS = --cells '$(SPARE_CELLS)' --vt $(SPARE_VT) --reach $(SPARE_
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Power recovery
-# Cells on paths with slack take a slower Vt after the post-route repair. Setup at SS stays
-# at RECOVER_SETUP_MARGIN ps or more, hold at HOLD_MARGIN ps at SS and FF, and slew and load
+# Cells on paths with slack take a slower Vt after the post-route repair. No path at SS is
+# spent below RECOVER_SETUP_MARGIN ps of setup, and one under it keeps its slack, since the
+# router's own extraction, which the final timing report uses, read spent paths over 20 ps
+# slower than OpenROAD's (run r24). Hold stays at HOLD_MARGIN ps at SS and FF, and slew and load
 # within SLEW_MARGIN and CAP_MARGIN percent of their limits, or at the repaired layout's own
 # figures where those are worse. The SLVT share must end at RECOVER_SLVT_SHARE percent or
 # less. RECOVER_ACTIVITY may name a sign-off activity file for the report's power at TT;
 # empty gives the default activity, and the choice of cells does not depend on it.
-RECOVER_SETUP_MARGIN = 20
+RECOVER_SETUP_MARGIN = 40
 RECOVER_SLVT_SHARE = 25
 RECOVER_ACTIVITY =
 

@@ -102,8 +102,11 @@ foreach corner {slow fast} {
 set before [timing_figures $block]
 
 # The floors and ceilings are the margins, or the start's own figures where those are
-# worse already.
-set setup_floor [expr {min($setup_margin, [worst_slack max slow])}]
+# worse already. No path is spent below the setup margin, and a path under it already
+# only keeps its slack, since the router's own extraction reads some spent paths over
+# 20 ps slower than this one.
+set setup_floor $setup_margin
+set setup_check [expr {min($setup_margin, [worst_slack max slow])}]
 set hold_floor [dict create]
 foreach corner {slow fast} {
   dict set hold_floor $corner [expr {min($hold_margin, [worst_slack min $corner])}]
@@ -279,7 +282,10 @@ proc failing_ends {} {
     foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $floor \
                     -group_path_count 100000 -endpoint_path_count 1] {
       if {[get_property $path slack] < $floor - 0.01} {
-        lappend failing [list [get_property $path endpoint] $side $corner $floor [suspects $path $side]]
+        set names [suspects $path $side]
+        if {[llength $names] > 0} {
+          lappend failing [list [get_property $path endpoint] $side $corner $floor $names]
+        }
       }
     }
   }
@@ -511,12 +517,13 @@ puts [exec sed -n {1,/^Swaps by cell/p} $reports/5_3_recover.rpt]
 # CHECKS
 # The stage fails, and make removes its database, on any of these.
 set problems {}
-if {[dict get $after "setup slow (ps)"] < $setup_floor - 0.05} {
-  lappend problems "setup at SS [dict get $after {setup slow (ps)}] ps under the floor of $setup_floor ps"
+# The figures are given to 0.1 ps.
+if {[dict get $after "setup slow (ps)"] < $setup_check - 0.1} {
+  lappend problems "setup at SS [dict get $after {setup slow (ps)}] ps under the floor of $setup_check ps"
 }
 foreach corner {slow fast} {
   set hold [dict get $after "hold $corner (ps)"]
-  if {$hold < [dict get $hold_floor $corner] - 0.05} {
+  if {$hold < [dict get $hold_floor $corner] - 0.1} {
     lappend problems "hold at the $corner corner $hold ps under the floor of [dict get $hold_floor $corner] ps"
   }
 }
