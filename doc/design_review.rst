@@ -245,3 +245,42 @@ G7    major     the implementation scripts in       each release's rebuild copie
                 ran the commit's copies), so two    holds them to the release                 step)
                 copies could drift unseen
 ====  ========  ==================================  ========================================  ==============================  ======
+
+Release 2.0
+-----------
+
+A new layout of release 1.2's function at lower power, which replaces
+release 1.2 in the chip without a change to the chip. The power analysis
+of run r23 is the reason for every change.
+
+====  ========  ==================================  ========================================  ==============================  ======
+id    severity  failing case                        fix                                       test or run                     status
+====  ========  ==================================  ========================================  ==============================  ======
+P1    major     pin geometry alone does not make a  the release run holds the sign-off's      make dropin in run r25: drop    open
+                drop-in: a tree that lands 30 ps    mean clock arrival at SS and FF within    lower on both rails, arrival
+                earlier passes every sign-off       5 ps of release 1.2's, each rail's        10.4 ps early at SS and 7.0 at
+                check and takes 30 ps from the      static drop no higher than release        FF, 222 SS and 218 FF arcs
+                front end's 270 ps in the           1.2's, and the SS and FF models arc by    worse (integration notes)
+                unchanged chip, and a denser        arc within 1 ps of release 1.2's, or
+                correlator channel can raise the    listed
+                drop at (155.3, 6.75) at lower
+                total power
+P2    major     release 1.2 was main's make final,  make release-1.2 rebuilds it from its     make release-1.2 in the clean-  closed
+                which release 2.0 takes over, so    commit, handed the checked releases 1.0   checkout release run, build/
+                its SHA-256 and the frozen start    and 1.1, and checks its SHA-256; the      linked outside
+                would vanish                        frozen check starts from it               (runs r25 and CI)
+P3    major     the sign-off compares 2.0 with its  the equivalence job proves the 2.0        make equiv-release in CI:       closed
+                own RTL, and the bench misses the   synthesized netlist equal to release      41,914 points, 18,893
+                beat register's load mutant, so a   1.2's, register by register with clock    registers paired
+                clock gate on that register would   gates taken as enables
+                pass unseen
+P4    major     exported layout settings reach the  the release sub-makes run in a cleaned    releases 1.0, 1.1 and 1.2       closed
+                release sub-makes, whose old        environment, and every switch that only   rebuilt from a clean checkout
+                flow.mk files do not name a new     2.0 sets defaults to release 1.0's        after the 2.0 flow is in (run
+                switch                              behaviour in the scripts                  r25, CI)
+P5    major     a larger leaf fanout moves the      the tree trial measures the SRAM tap      own clock check and hold-cell   closed
+                SRAM tap constants, so the SRAM     constants again and counts hold cells;    count (runs r24, r25): skew
+                clocks miss the 60 ps window or     feeds stop at 100 um and SRAMs keep       43.4 ps, SRAMs 9.9 to 22.2 ps
+                SRAM input hold at FF, whose        within 40 ps of the latest register       ahead of drivers, 812 hold
+                repair brings hold cells back                                                 cells against 1,596
+====  ========  ==================================  ========================================  ==============================  ======

@@ -11,6 +11,9 @@ those of release 1.0. Every figure below comes from the layout of run r18
 (final DEF SHA-256 948da7e08823), either from its whole sign-off or from our
 own checks in the same make, unless its row names another source. Release
 1.2 (below) changes only metal and vias, and was signed off in run r22.
+Release 2.0 (below) is a new layout of release 1.2's function with the same
+outline, pins, macro places and supply straps, and gives its own clock,
+drop, power and timing model figures.
 
 Outline
 -------
@@ -377,6 +380,90 @@ No gate of the old logic is left driving nothing. 875 spare cells remain:
 88 AO22x1, 65 AOI21x1, 44 AOI22x1, 88 BUFx2, 131 INVx2, 108 NAND2x1,
 109 NOR2x1, 66 OAI21x1, 44 OAI22x1 and 88 SDFHx1, with the 44 tie cells.
 Every register still lies within 38.3 um of an unused spare.
+
+Release 2.0
+-----------
+
+Release 2.0 replaces release 1.2 in the chip. The function, the ports, the
+pin shapes and their order, the outline, the macro places and the M9 and
+M8 supply straps are release 1.2's (the sign-off's frozen check against the
+rebuilt release 1.2 layout, run r25), so the Outline, Pins, Supply and
+Routing sections above hold unchanged. Every base layer changed: the cells
+were placed and routed anew, with clock gates on the registers that load
+seldom, gate copies that drive their registers without a leaf buffer, and
+cells on paths with slack at a slower Vt.
+
+============================================  ===============  ===============
+figure                                        release 1.2      release 2.0
+============================================  ===============  ===============
+mean register clock arrival, SS (sign-off)    285.7 ps         275.3 ps
+mean register clock arrival, FF (sign-off)    196.9 ps         189.9 ps
+static drop on VDD (block's own)              15.9 mV          13.8 mV
+static drop on VSS (block's own)              12.6 mV          12.2 mV
+power at the workload (TT)                    101.7 mW         86.6 mW
+setup at SS, hold at FF (sign-off)            +20.3, +6.9 ps   +21.2, +6.9 ps
+============================================  ===============  ===============
+
+The drop of each rail is lower than release 1.2's, so the chip's share of
+the Supply section holds. The mean register clock arrival is 10.4 ps
+earlier at SS and 7.0 ps earlier at FF than release 1.2's, where the chip
+allows 5 ps. A chip that keeps release 1.2's clock advance clocks the
+block's port registers that much early against its own, which takes the
+time from the block's output paths to the chip and gives it to the input
+paths, and hold at the chip's registers that the block drives must allow
+for it. This is open (signoff/pending).
+
+The SS and FF timing models of release 2.0 were compared arc by arc with
+release 1.2's, written again from the rebuilt release 1.2 layout in the same
+sessions (``make dropin``, scripts/compare_models.py, every point of release
+1.2's tables against release 2.0's table at that point). 222 of the 301 arcs at SS and 218 at FF are worse
+by more than 1 ps at some table point, most at the tables' largest load
+(92 fF) and input slew (320 ps), where the chip's port buffers do not work.
+This is open (signoff/pending). By port group, over both corners:
+
+==================  ======  ====================  ============
+port                arcs    timing type           largest (ps)
+==================  ======  ====================  ============
+clk                 3       min_pulse_width       7.5
+clk                 2       minimum_period        21.1
+clk                 7       clock tree paths      7.5
+in_data             121     setup_rising          129.3
+in_data             83      hold_rising           39.9
+in_valid            2       setup_rising          18.7
+in_ready            13      rising_edge           132.4
+out_data            669     rising_edge           211.0
+out_valid           4       rising_edge           8.1
+out_ready           4       setup_rising          94.8
+rst_n               4       setup_rising          19.4
+scan_in             37      setup_rising          36.5
+scan_in             30      hold_rising           51.8
+scan_out            133     rising_edge           132.3
+==================  ======  ====================  ============
+
+The counts are tables (rise, fall, delay and transition), both corners
+together. The sign-off's own port budgets, at the specification's driver
+and 5 fF load, are met (run r25), and the read-back of the models against
+the flat paths passed. Where in the tables the arcs change was not traced
+further.
+
+Power by group at the workload (TT, run r25):
+
+======================  ===========  ===========
+group (mW)              release 1.2  release 2.0
+======================  ===========  ===========
+flops                   33.6         25.3
+clock gates             2.6          4.9
+tree buffers and wire   17.1         8.3
+logic                   19.9         19.6
+SRAM (21.0 fixed)       26.5         26.5
+leakage                 2.1          2.1
+total                   101.7        86.6
+======================  ===========  ===========
+
+The spare cells are 800 in 20 clusters of the same mix as release 1.1's
+(Release 1.2 above gives the mix), placed by the implementation flow, with
+every register within 50 um of one.
+
 
 Hand-off views
 --------------

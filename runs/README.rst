@@ -40,4 +40,7 @@ r20_first_patch           7c9547b  sign-off       -237.0   -1966    +6.9       0
 r20_release_1_2           a39c9b8  hand-off       -261.3   -2509    +6.9       0         0      88,235   14,244
 r21_release_1_2           a7a9351  hand-off       +20.3    0        +6.9       0         0      88,235   14,244
 r22_release_1_2           eb468f9  hand-off       +20.3    0        +6.9       0         0      88,235   14,244
+r23_power_analysis        0620b30  (reads r22)    -        -        -          -         -      -        -
+r24_power_trials          5b275ed  GDS            +15.2    0        +2.9       0         0      -        -
+r25_release_2_0           5b275ed  hand-off       +21.2    0        +6.9       0         0      87,035   14,626
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============
