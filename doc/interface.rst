@@ -101,7 +101,11 @@ Fields that a word does not use are 0. An accepted start gives eight result
 words of rank 0 to 7 in order. A refused start gives one status word with the
 refused flag. Either can be followed by status words that report packets
 dropped while the last word was held (specification, Busy and dropped
-packets).
+packets). Such a status word sets only bit 63 and the dropped field.
+
+The first result word is offered at most 240 cycles after the last offset's
+192 cycles end, and every other word at most 8 cycles after the previous
+word is accepted or, for a refused start, after the start is decoded.
 
 The detected flag compares the energy field with T. A saturated bin has the
 energy 2^21 - 1, so with T = 2^21 - 1 only saturated bins are detected. With
@@ -122,6 +126,8 @@ status word of a refused start is accepted
 (the packet accepted one cycle earlier)
 packet of opcode 8 to 15 decoded in that    dropped and counted; a status word with the new
 cycle                                       count follows
+packet accepted on the edge at which the    applied as while idle; dropped and counted when a
+last word is accepted                       further status word follows
 reference load that starts during a run     the begin and data packets dropped during the run
 and ends after it                           leave the load incomplete; the next start is refused
                                             until a fresh begin and 384 data packets arrive
@@ -134,10 +140,13 @@ data beat and configuration on one cycle    impossible: one beat per cycle
 reset in mid-transfer                       in_ready and out_valid fall with the synchronized
                                             reset; a held result word is lost; no transfer
                                             completes while the logic is in reset
-beat offered in the first cycle after       accepted as soon as in_ready rises; in_ready rises
-reset ends                                  on the first cycle after the synchronizer releases
+beat offered in the first cycle after       in_ready is high from the second rising edge of clk
+reset ends                                  after rst_n rises, so a beat offered then is
+                                            accepted on the third
 threshold packet in the first cycle after   accepted as soon as in_ready rises, like any other
 reset ends                                  beat, and T applies from the next start
-in_ready low                                only while the history still holds samples that a
-                                            pending offset needs; never at the nominal rate
+in_ready low                                only while the next data beat would complete sample
+                                            16 floor(n / 16) + 1,022 or later, n being the
+                                            oldest offset not yet processed; never at the
+                                            nominal rate
 ==========================================  ==================================================

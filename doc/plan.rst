@@ -232,7 +232,8 @@ to 15 are ignored when idle and dropped and counted while busy.
 
 Each result or status word carries the count as it stood when the word was
 loaded into the output register, and the word does not change while
-out_valid is high. When the last word of an acquisition is accepted and the
+out_valid is high. A packet counted on the edge that loads a word is not in
+that word's count. When the last word of an acquisition is accepted and the
 count has grown since that word was loaded, one further status word with the
 new count follows, and the rule repeats for it. So every start, refused or
 dropped, shows in some word. A packet is decoded in the cycle after it is
@@ -240,8 +241,9 @@ accepted on the input. A no-operation packet decoded in the cycle in which
 the last word is accepted gives no further status word, while a packet of
 opcode 8 to 15 decoded in that cycle gives one with the new count.
 
-Data beats are never dropped. in_ready falls only when accepting a data beat
-would overwrite a history sample that a pending offset still needs.
+Data beats are never dropped. in_ready falls before a completed sample's
+word could land on the word of the oldest sample that a pending offset needs
+(interface description).
 
 Schedule
 --------
