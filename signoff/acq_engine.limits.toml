@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000                 # ceiling, twice the planned 85,000 placed cells
+cells = 85000                  # planned size, about 85,000 placed cells
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
