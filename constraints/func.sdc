@@ -5,7 +5,8 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Scan shift is off in functional mode, so the shift paths are left to the shift mode.
+# scan_en is 0 in functional mode, so that its paths and the shift paths are timed in the
+# shift mode, where scan_en is free.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -37,7 +38,9 @@ set_output_delay {*}$outside -max 340 [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data[*]}]
 
 # scan
-# Scan ports carry no functional data, but they keep their shift-mode share of the period so that none is untimed.
+# Scan ports carry no functional data, but they keep their shift-mode share of the period.
+# scan_en's delay times no path while it is held at 0 (MODE, above); the layout flow lifts
+# that hold for its design-rule repairs and reads scan_en with this delay there.
 set scan_budget [expr {0.40 * $clk_period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]

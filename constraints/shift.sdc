@@ -5,8 +5,10 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Every scan flop takes its scan input and every SRAM chip enable is low while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths are timed at the shift period: from the port to
+# the scan flops' SE pins, the clock gates' test enables and, through the wrappers, the SRAM
+# chip enables. The clock then reaches every gated register through its gate, and the
+# gating checks time the enables. Functional paths are timed here at the shift period as well.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

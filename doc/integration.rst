@@ -180,6 +180,10 @@ every clock gate is forced open through its test enable and every SRAM has
 its chip enable low. The block was shifted at 100 MHz through every chain
 in the scan shift check of run r18 (2,424 shifts), and the shift mode of the
 sign-off times every port at 10 ns. rst_n was held high in that check.
+scan_en is free in the shift mode, so its paths to the scan enables, the
+clock gates' test enables and the SRAM chip enables are timed for setup and
+hold with 4,000 ps (40%) for the chip's side. The functional mode holds it
+at 0, so its functional budget times no path.
 
 The kit's scan flop has only an inverted output, so every stage inverts,
 and a chain of odd length shifts out the complement of what was shifted in.
@@ -526,12 +530,10 @@ shift  FF      setup  +625.618        +625.618
 shift  FF      hold   +6.877          +6.877
 =====  ======  =====  ==============  ==============
 
-Note that OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1. The shift SDC holds scan_en at the port, which leaves
-every gated register untimed, so the read-back holds scan_en at 1 on the
-18,878 scan flops instead (the spare flops left out) and leaves the test enables of the 1,078 clock
-gates out of timing. A chip that times the shift mode in OpenSTA should do
-the same.
+The shift SDC leaves scan_en free, as the sign-off's shift mode does, so the
+clock reaches every gated register through its gate, and the paths from
+scan_en are timed with the port's budget. The read-back reads both SDCs as
+written. The functional SDC holds scan_en at 0.
 
 Each timing model was read through an instance in a wrapper with every
 port delay at zero and compared with the flat paths of the same port in

@@ -614,6 +614,10 @@ second stage, so that it never ends a chain, which makes its chain the one
 of 1,178 flops. SDFH has only QN, so every stage inverts, and a chain of an
 odd length shifts out inverted (8 of the 16, placement check). The
 stitch writes the chain list, and repair builds a buffer tree on scan_en.
+The shift mode leaves scan_en free, so its paths to the scan enables, the
+clock gates' test enables and the SRAM chip enables are timed at the shift
+period with the port budget. After the power recovery one stage repairs the
+hold of these paths alone, at both corners.
 
 Release 1.1 adds 52 flops by functional ECO (below). Each goes to one of the
 shortest chains at that moment, ahead of the chain's flop nearest to it, so

@@ -121,6 +121,11 @@ RECOVER_SETUP_MARGIN = 40
 RECOVER_SLVT_SHARE = 25
 RECOVER_ACTIVITY =
 
+# Scan enable
+# scan_en switches in the shift mode, so its port drives one buffer, which drives the
+# port's former loads: the scan enables beside the pin and the roots of scan_en's tree.
+SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION LANE_PITCH LANE_CHANNEL_MIN BANK_Y BAND_STORE_X \
   CLOCK_PIN_X RESET_PIN_Y STREAM_PIN_SPAN SCAN_PIN_SPAN HOLD_CELLS HOLD_BUFFER REPAIR_GROWTH \
   MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE
@@ -207,8 +212,11 @@ $(LAYOUT)/5_3_recover.sha: $(LAYOUT)/5_1_eco.sha
 $(LAYOUT)/5_3_recover.sha: STAMP_FILES = $(LAYOUT)/5_1_eco.sha $(FUNC_SDC) flow/setup.tcl flow/kit.tcl \
   flow/extract.tcl flow/recover.tcl flow/power.tcl $(RECOVER_ACTIVITY)
 $(LAYOUT)/5_3_recover.sha: STAMP_WORDS = $(call stamp_words,$(RECOVER_SETTINGS) RECOVER_ACTIVITY)
-$(LAYOUT)/6_final.sha: $(LAYOUT)/5_3_recover.sha
-$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_3_recover.sha flow/final.tcl flow/steps.tcl
+$(LAYOUT)/5_4_scan_hold.sha: $(LAYOUT)/5_3_recover.sha
+$(LAYOUT)/5_4_scan_hold.sha: STAMP_FILES = $(LAYOUT)/5_3_recover.sha $(FUNC_SDC) flow/repair.tcl flow/steps.tcl
+$(LAYOUT)/5_4_scan_hold.sha: STAMP_WORDS = $(call stamp_words,HOLD_MARGIN ECO_HOLD_OPTIONS SCAN_PORT_BUFFER)
+$(LAYOUT)/6_final.sha: $(LAYOUT)/5_4_scan_hold.sha
+$(LAYOUT)/6_final.sha: STAMP_FILES = $(LAYOUT)/5_4_scan_hold.sha flow/final.tcl flow/steps.tcl
 $(LAYOUT)/6_final.sha: STAMP_WORDS =
 
 # STAGES
@@ -301,8 +309,22 @@ $(LAYOUT)/5_3_recover.odb: $(LAYOUT)/5_3_recover.sha $(LAYOUT)/5_1_eco.odb $(LAY
 	$(call run_stage,flow/recover.tcl)
 	@head -n 2 $(LAYOUT)/reports/5_3_recover.rpt
 $(LAYOUT)/reports/5_3_recover.rpt $(LAYOUT)/reports/5_3_power.rpt: $(LAYOUT)/5_3_recover.odb
-$(LAYOUT)/6_final.odb: private export FINAL_INPUT = 5_3_recover.odb
-$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_3_recover.odb
+# The shift mode times scan_en, whose hold is repaired on the recovered layout, on its paths
+# alone (the functional paths were repaired after routing and the recovery held them).
+# The recovery changes no wire, so the post-route repair's router report holds for its
+# layout.
+$(LAYOUT)/5_4_scan_hold.odb: private export REPAIR_INPUT = 5_3_recover.odb
+$(LAYOUT)/5_4_scan_hold.odb: private export REPAIR_STAGE = 5_4_scan_hold
+$(LAYOUT)/5_4_scan_hold.odb: private export REPAIR_DRC = 5_1_eco_drc.rpt
+$(LAYOUT)/5_4_scan_hold.odb: private export REPAIR_STEPS = hold
+$(LAYOUT)/5_4_scan_hold.odb: private export REPAIR_SCAN_ENABLE = 1
+$(LAYOUT)/5_4_scan_hold.odb: private export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
+$(LAYOUT)/5_4_scan_hold.odb: private export REPAIR_PORT_BUFFER = $(SCAN_PORT_BUFFER)
+$(LAYOUT)/5_4_scan_hold.odb: $(LAYOUT)/5_4_scan_hold.sha $(LAYOUT)/5_3_recover.odb
+	$(call run_stage,flow/repair.tcl)
+	@head -n 1 $(LAYOUT)/reports/5_4_scan_hold.rpt
+$(LAYOUT)/6_final.odb: private export FINAL_INPUT = 5_4_scan_hold.odb
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha $(LAYOUT)/5_4_scan_hold.odb
 	$(call run_stage,flow/final.tcl)
 
 # The DEF files, the netlists and the reports come with their stage's database.
@@ -395,8 +417,9 @@ $(LAYOUT)/reports/final.png: $(LAYOUT)/final.def $(LAYOUT)/6_picture.sha
 # Worst slack of each path group after routing, in both modes, on the router's extraction.
 $(LAYOUT)/6_paths.sha: $(LAYOUT)/6_final.sha
 $(LAYOUT)/6_paths.sha: STAMP_FILES = $(LAYOUT)/6_final.sha flow/paths.tcl flow/setup.tcl $(FUNC_SDC) constraints/shift.sdc
-$(LAYOUT)/6_paths.sha: STAMP_WORDS =
+$(LAYOUT)/6_paths.sha: STAMP_WORDS = SCAN_ENABLE_TIMED=1
 $(LAYOUT)/reports/6_paths.rpt: export SHIFT_SDC = $(abspath constraints/shift.sdc)
+$(LAYOUT)/reports/6_paths.rpt: export SCAN_ENABLE_TIMED = 1
 $(LAYOUT)/reports/6_paths.rpt: export THREADS := $(THREADS)
 $(LAYOUT)/reports/6_paths.rpt: $(LAYOUT)/6_paths.sha $(LAYOUT)/6_final.odb
 	$(call run_stage,flow/paths.tcl)
@@ -416,7 +439,7 @@ place_checks: $(LAYOUT)/3_checks.log
 # Each later stage brings its checks. A failed check stops the target, not the next stage,
 # which depends on the database alone.
 STAGES += cts spares route eco recover final
-.PHONY: cts cts_checks cts_clock spares route route_checks eco eco_checks recover final final_checks final_gds \
+.PHONY: cts cts_checks cts_clock spares route route_checks eco eco_checks recover scan_hold final final_checks final_gds \
   final_picture final_clock paths
 cts: $(LAYOUT)/4_cts.odb cts_checks cts_clock
 cts_checks: $(LAYOUT)/4_checks.log
@@ -426,6 +449,7 @@ route: $(LAYOUT)/5_route.odb route_checks
 route_checks: $(LAYOUT)/5_checks.log
 eco: $(LAYOUT)/5_1_eco.odb eco_checks
 recover: $(LAYOUT)/5_3_recover.odb
+scan_hold: $(LAYOUT)/5_4_scan_hold.odb
 eco_checks: $(LAYOUT)/5_1_checks.log
 final: $(LAYOUT)/6_final.odb place_checks route_checks eco_checks final_checks final_gds final_picture final_clock \
   paths

@@ -41,6 +41,7 @@ set labels [dict create \
   result_stream "result stream ports" \
   gate_enables  "clock gate enables" \
   scan          "scan" \
+  scan_enable   "scan enable" \
   other         "other" \
   all           "whole design"]
 
@@ -69,8 +70,21 @@ dict set func_groups scan [list \
   [list -to [found pins */SI]] \
   [list -to [found ports {scan_out[*]}]]]
 
-# The shift mode keeps the scan group alone, and the rest is other.
-set shift_groups [dict create scan [dict get $func_groups scan]]
+# The shift mode keeps the scan group, and the rest is other. Where the shift constraints
+# leave scan_en free (SCAN_ENABLE_TIMED = 1), its paths form a group of their own, which
+# must hold paths, and their endpoints are counted in both modes. Releases up to 1.2 held
+# scan_en at 1 in the shift mode and leave the switch off.
+set scan_enable_timed [expr {[info exists ::env(SCAN_ENABLE_TIMED)] && $::env(SCAN_ENABLE_TIMED)}]
+if {$scan_enable_timed} {
+  set shift_groups [dict create]
+  dict set shift_groups scan [list \
+    [list -from [found ports {scan_in[*]}]] \
+    [list -to [found pins */SI]] \
+    [list -to [found ports {scan_out[*]}]]]
+  dict set shift_groups scan_enable [list [list -from [found ports scan_en]]]
+} else {
+  set shift_groups [dict create scan [dict get $func_groups scan]]
+}
 
 # WORST PATHS
 proc worst {side args} {
@@ -150,9 +164,31 @@ proc measure {mode groups} {
   }
 }
 
+# SCAN ENABLE ENDPOINTS
+# The endpoints that a timed path from scan_en reaches, for setup at the slow corner and
+# for hold at the fast corner, each with its kind of pin.
+proc scan_enable_ends {mode} {
+  global scan_ends
+  foreach side {max min} corner {slow fast} {
+    set kinds [dict create]
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set kind [expr {[get_property $pin is_port] ? "port" : [get_property $pin lib_pin_name]}]
+      dict incr kinds $kind
+    }
+    dict set scan_ends $mode $side [list [llength $paths] $kinds]
+  }
+}
+
 # FUNCTIONAL MODE
 set rows [dict create]
+set scan_ends [dict create]
 measure func $func_groups
+if {$scan_enable_timed} {
+  scan_enable_ends func
+}
 
 set worst_setup [worst max]
 set worst_hold [worst min]
@@ -170,21 +206,33 @@ with_output_to_variable bank_read_text {
 }
 
 # SHIFT MODE
-# The new mode starts without the functional constraints and path groups.
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, as in
-# shift, so those enables are held at 0 instead, which leaves every arrival as it is.
+# The new mode starts without the functional constraints and path groups. With scan_en
+# free, the clock reaches every gated register through its gate. OpenSTA passes no edge
+# through a clock gate whose test enable is held at 1, so where the shift constraints hold
+# scan_en at 1, those enables are held at 0 instead, which leaves every arrival as it is.
 set_mode shift
 read_sdc $::env(SHIFT_SDC)
-set held {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"] {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    lappend held $pin
+if {$scan_enable_timed} {
+  measure shift $shift_groups
+  scan_enable_ends shift
+  with_output_to_variable scan_enable_setup_text {
+    report_checks -path_delay max -corner slow -from [get_ports scan_en] {*}$fields
   }
+  with_output_to_variable scan_enable_hold_text {
+    report_checks -path_delay min -corner fast -from [get_ports scan_en] {*}$fields
+  }
+} else {
+  set held {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held $pin
+    }
+  }
+  if {[llength $held] > 0} {
+    set_case_analysis 0 $held
+  }
+  measure shift $shift_groups
 }
-if {[llength $held] > 0} {
-  set_case_analysis 0 $held
-}
-measure shift $shift_groups
 
 # REPORT
 set report $reports/6_paths.rpt
@@ -209,6 +257,17 @@ dict for {mode names} $rows {
 puts $out "\nWorst setup path, functional mode, slow corner\n$setup_text"
 puts $out "\nWorst hold path, functional mode, fast corner\n$hold_text"
 puts $out "\nWorst bank read path, functional mode, slow corner\n$bank_read_text"
+if {$scan_enable_timed} {
+  puts $out "\nEndpoints of timed paths from scan_en (setup at the slow corner, hold at the fast corner)"
+  dict for {mode sides} $scan_ends {
+    foreach side {max min} word {setup hold} {
+      lassign [dict get $sides $side] count kinds
+      puts $out [format "%-6s %-5s %6d  %s" $mode $word $count [lsort -stride 2 -index 0 $kinds]]
+    }
+  }
+  puts $out "\nWorst scan_en setup path, shift mode, slow corner\n$scan_enable_setup_text"
+  puts $out "\nWorst scan_en hold path, shift mode, fast corner\n$scan_enable_hold_text"
+}
 close $out
 
 puts [exec sed -n {1,/^Worst path/p} $report]

@@ -1,10 +1,69 @@
-set stage_input 5_route.odb
+# The stage repairs REPAIR_INPUT (by default the routed database) into REPAIR_STAGE, with
+# the router's report REPAIR_DRC holding for the input's wires. REPAIR_STEPS names the
+# repairs: design rules and setup, then hold. With REPAIR_SCAN_ENABLE = 1 the stage times
+# scan_en as the shift mode does and repairs the hold of its paths alone.
+set stage_input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "5_route.odb"}]
+set stage [expr {[info exists ::env(REPAIR_STAGE)] ? $::env(REPAIR_STAGE) : "5_1_eco"}]
+set input_drc [expr {[info exists ::env(REPAIR_DRC)] ? $::env(REPAIR_DRC) : "5_route_drc.rpt"}]
+set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : "setup hold"}]
+set scan_enable [expr {[info exists ::env(REPAIR_SCAN_ENABLE)] && $::env(REPAIR_SCAN_ENABLE)}]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] steps.tcl]
 
 set block [ord::get_db_block]
 set started [clock seconds]
+set input [file rootname $stage_input]
+
+# SCAN ENABLE
+# The shift mode leaves scan_en free with a least input delay of 0 from the mean clock
+# arrival, and shares the functional mode's clock uncertainty and derates, so the hold of
+# scan_en's paths is the same in this session as in the shift mode, whatever the period.
+# Their setup is false here, since the shift mode times it at 10 ns, and the functional
+# period would fail every one.
+if {$scan_enable} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# The sign-off asks for a buffer at every port that switches, and scan_en switches in the
+# shift mode. Its port net must drive one buffer alone, or REPAIR_PORT_BUFFER is put in.
+proc port_buffered {block} {
+  set loads [[[$block findBTerm scan_en] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  return [string match BUF* [$master getName]]
+}
+
+proc buffer_port {block} {
+  set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -net scan_en -location [list $x $y] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_port
+}
+
+# The hold of every path that does not start at scan_en: registers, macros and the other
+# inputs. The functional paths were repaired before and are left as they are. rst_n's hold
+# is false in the constraints already.
+proc other_startpoints {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_macro]} {
+      set pins [concat $pins [get_pins -of_objects $cell -filter "name == clk"]]
+    }
+  }
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {scan_en clk rst_n}} {
+      lappend ports $port
+    }
+  }
+  return [list $pins $ports]
+}
 
 # Worst slack and failing endpoints of each check at each corner, and the limit violators.
 proc timing_figures {} {
@@ -33,7 +92,8 @@ proc violation_count {figures} {
   set count 0
   dict for {name value} $figures {
     if {[string match "* failing ends" $name]
-        || $name in {"slew violations" "capacitance violations" "nets with wiring faults"}} {
+        || $name in {"slew violations" "capacitance violations" "nets with wiring faults"
+                     "scan_en port unbuffered"}} {
       incr count $value
     }
   }
@@ -80,7 +140,7 @@ proc wiring_faults {} {
 }
 
 # PARASITICS AND TIMING BEFORE
-extract_both_corners $results/5_1_eco.spef
+extract_both_corners $results/$stage.spef
 set before [timing_figures]
 set faulty_nets [wiring_faults]
 dict set before "nets with wiring faults" [llength $faulty_nets]
@@ -89,18 +149,26 @@ set changes {}
 set rewired 0
 set rerouted 0
 
-if {[violation_count $before] == 0 && [llength $faulty_nets] == 0} {
+set buffer_needed [expr {$scan_enable && ![port_buffered $block]}]
+if {$scan_enable} {
+  dict set before "scan_en port unbuffered" $buffer_needed
+}
+if {[violation_count $before] == 0 && [llength $faulty_nets] == 0 && !$buffer_needed} {
   # NO CHANGE
   # The routed database is copied rather than written again, so that the later stages see
   # exactly the bytes that routing left, and its router report holds for the copy.
   puts "ECO: no violation at either corner, no change"
-  file copy -force $results/5_route.odb $results/5_1_eco.odb
-  file copy -force $results/5_route.def $results/5_1_eco.def
-  file copy -force $reports/5_route_drc.rpt $reports/5_1_eco_drc.rpt
+  file copy -force $results/$stage_input $results/$stage.odb
+  if {[file exists $results/$input.def]} {
+    file copy -force $results/$input.def $results/$stage.def
+  } else {
+    write_def $results/$stage.def
+  }
+  file copy -force $reports/$input_drc $reports/${stage}_drc.rpt
 
-  # The copies keep the routed files' dates, which would leave them older than this
+  # The copies keep the input files' dates, which would leave them older than this
   # stage's stamp and have make run the stage again every time.
-  foreach copy [list $results/5_1_eco.odb $results/5_1_eco.def $reports/5_1_eco_drc.rpt] {
+  foreach copy [list $results/$stage.odb $results/$stage.def $reports/${stage}_drc.rpt] {
     file mtime $copy [clock seconds]
   }
 } else {
@@ -111,22 +179,38 @@ if {[violation_count $before] == 0 && [llength $faulty_nets] == 0} {
   # and ECO_HOLD_OPTIONS add the router's own limits.
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  if {"setup" in $steps} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-  # One call of the setup repair on routed wires stops after a few steps, so it is called
-  # again while setup fails and the last call gained.
-  foreach round {1 2 3 4} {
-    set worst [sta::worst_slack_cmd max]
-    if {$worst >= $::env(SETUP_MARGIN)} {
-      break
-    }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-      {*}$::env(ECO_SETUP_OPTIONS)
-    if {[sta::worst_slack_cmd max] <= $worst} {
-      break
+    # One call of the setup repair on routed wires stops after a few steps, so it is called
+    # again while setup fails and the last call gained.
+    foreach round {1 2 3 4} {
+      set worst [sta::worst_slack_cmd max]
+      if {$worst >= $::env(SETUP_MARGIN)} {
+        break
+      }
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+        {*}$::env(ECO_SETUP_OPTIONS)
+      if {[sta::worst_slack_cmd max] <= $worst} {
+        break
+      }
     }
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+  if {$buffer_needed} {
+    buffer_port $block
+  }
+  if {"hold" in $steps} {
+    if {$scan_enable} {
+      lassign [other_startpoints] other_pins other_ports
+      set_false_path -hold -from $other_pins
+      set_false_path -hold -from $other_ports
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+    if {$scan_enable} {
+      unset_path_exceptions -hold -from $other_pins
+      unset_path_exceptions -hold -from $other_ports
+    }
+  }
 
   # CHANGED CELLS
   # Every net of a new, removed, resized or moved cell loses its wires further on. A cell
@@ -218,20 +302,23 @@ if {[violation_count $before] == 0 && [llength $faulty_nets] == 0} {
 
   # INCREMENTAL ROUTE AND FILL
   global_route -end_incremental
-  route_and_fill $reports/5_1_eco_drc.rpt
+  route_and_fill $reports/${stage}_drc.rpt
 
   # The database and DEF are written before extraction, as after routing.
-  write_db $results/5_1_eco.odb
-  write_def $results/5_1_eco.def
+  write_db $results/$stage.odb
+  write_def $results/$stage.def
 
   # PARASITICS AND TIMING AFTER
-  extract_both_corners $results/5_1_eco.spef
+  extract_both_corners $results/$stage.spef
   set after [timing_figures]
   dict set after "nets with wiring faults" [llength [wiring_faults]]
+  if {$scan_enable} {
+    dict set after "scan_en port unbuffered" [expr {![port_buffered $block]}]
+  }
 }
 
 # REPORT
-set drc [open $reports/5_1_eco_drc.rpt]
+set drc [open $reports/${stage}_drc.rpt]
 set router_violations [regexp -all -line {^violation type} [read $drc]]
 close $drc
 set counts [dict create added 0 resized 0 removed 0 moved 0]
@@ -239,11 +326,11 @@ foreach change $changes {
   dict incr counts [lindex $change 0]
 }
 
-set report [open $reports/5_1_eco.rpt w]
+set report [open $reports/$stage.rpt w]
 if {[llength $changes] == 0} {
-  puts $report "ECO on 5_route.odb: no change"
+  puts $report "ECO on $stage_input: no change"
 } else {
-  puts $report "ECO on 5_route.odb: [llength $changes] cells changed"
+  puts $report "ECO on $stage_input: [llength $changes] cells changed"
 }
 puts $report [format "run time %d s\n" [expr {[clock seconds] - $started}]]
 puts $report [format "%-32s %10s %10s" figure before after]
@@ -263,10 +350,10 @@ if {[llength $changes] > 0} {
   }
 }
 close $report
-puts [exec cat $reports/5_1_eco.rpt]
+puts [exec cat $reports/$stage.rpt]
 
 # A violation left after the repair fails the stage, and make removes its database.
 set remaining [violation_count $after]
 if {$remaining > 0} {
-  error "ECO: $remaining setup, hold, slew or capacitance violations remain, see 5_1_eco.rpt"
+  error "ECO: $remaining setup, hold, slew or capacitance violations remain, see $stage.rpt"
 }

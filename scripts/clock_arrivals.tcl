@@ -13,9 +13,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, as in scan
-# shift, and would leave the gated registers unclocked. Such enables are held at 0 here
-# instead, which leaves the gates' CLK to GCLK arcs, and so every arrival, as they are.
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, as under the
+# shift constraints of releases up to 1.2, and would leave the gated registers unclocked.
+# Such enables are held at 0 here instead, which leaves the gates' CLK to GCLK arcs, and so
+# every arrival, as they are. The present shift constraints leave scan_en free.
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

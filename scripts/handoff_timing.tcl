@@ -17,26 +17,6 @@ if {$step eq "model"} {
 }
 read_sdc $::env(READBACK_SDC)
 
-# SCAN ENABLE IN THE SHIFT MODE
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which leaves
-# every gated register untimed under the shift constraints. For the slack, scan_en is
-# held at 1 at the scan flops instead of at the port, and the gates' SE pins are not
-# timed, since the port's value holds them constant.
-if {$step eq "slack" && [string match *_shift.sdc $::env(READBACK_SDC)]} {
-  # Spare flops are left out, since a tie holds their SE low.
-  set flops {}
-  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    if {![string match spare_* [get_full_name $flop]]} {
-      lappend flops $flop
-    }
-  }
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
-  set_false_path -to [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  puts "scan_en held at [llength $flops] scan flops, [llength $gates] clock gates left free"
-}
-
 # ANNOTATION
 # Drivers without parasitics must drive nothing: an unused SRAM bit or cell output.
 if {$step ne "model"} {

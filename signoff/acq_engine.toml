@@ -48,7 +48,8 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The limits give the scan ports a budget only in shift mode. In functional
-# mode they keep the same 40% share, so that no port is left untimed.
+# mode scan_in and scan_out keep the same 40% share; scan_en is held at 0
+# there, and the shift mode, which leaves it free, times its paths.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
