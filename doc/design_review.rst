@@ -147,10 +147,10 @@ C8    minor     the in-range root assertion fired   the assertion holds from the
                 in a random-start run before the    reset on (simulation only, the same       start of seed 2
                 synchronized reset reached the      synthesized netlist)
                 lanes, on a slot left by power-up
-C9    minor     the hand-off read-back timed the    scan_en is held at the scan flops, and    make handoff on the r13         closed
-                shift mode with scan_en held at     the gates' SE pins are not timed, in the  layout: the four shift figures
-                the port, where OpenSTA passes no   read-back only                            equal the sign-off's
-                clock through a gate whose SE is
+C9    minor     the hand-off read-back timed the    the shift SDC leaves scan_en free, so     make handoff on the r26         closed
+                shift mode with scan_en held at     the clock passes every gate and the       layout: the four shift figures
+                the port, where OpenSTA passes no   paths from scan_en are timed, in the      equal the sign-off's
+                clock through a gate whose SE is    sign-off and the read-back alike
                 1, so gated registers went untimed
 C10   minor     the Liberty models ask up to 7.0    the router's timer counted one signal on  make handoff on the r13         closed
                 ps more setup and 15.4 ps more      several inputs of one gate (as on A2 and  layout failed on these 24

@@ -183,7 +183,9 @@ sign-off times every port at 10 ns. rst_n was held high in that check.
 scan_en is free in the shift mode, so its paths to the scan enables, the
 clock gates' test enables and the SRAM chip enables are timed for setup and
 hold with 4,000 ps (40%) for the chip's side. The functional mode holds it
-at 0, so its functional budget times no path.
+at 0, so its functional budget times no path, and the timing models, which
+are of the functional mode, have no scan_en arc: the shift mode is timed
+from the netlist, SPEF and shift SDC.
 
 The kit's scan flop has only an inverted output, so every stage inverts,
 and a chain of odd length shifts out the complement of what was shifted in.
@@ -391,7 +393,7 @@ Release 2.0
 Release 2.0 replaces release 1.2 in the chip. The function, the ports, the
 pin shapes and their order, the outline, the macro places and the M9 and
 M8 supply straps are release 1.2's (the sign-off's frozen check against the
-rebuilt release 1.2 layout, run r25), so the Outline, Pins, Supply and
+rebuilt release 1.2 layout, runs r25 and r26), so the Outline, Pins, Supply and
 Routing sections above hold unchanged. Every base layer changed: the cells
 were placed and routed anew, with clock gates on the registers that load
 seldom, gate copies that drive their registers without a leaf buffer, and
@@ -406,7 +408,15 @@ static drop on VDD (block's own)              15.9 mV          13.8 mV
 static drop on VSS (block's own)              12.6 mV          12.2 mV
 power at the workload (TT)                    101.7 mW         86.6 mW
 setup at SS, hold at FF (sign-off)            +20.3, +6.9 ps   +21.2, +6.9 ps
+scan_en, shift mode: setup at SS, hold at FF  not timed        +4,265.8, +24.2 ps
 ============================================  ===============  ===============
+
+The figures of release 2.0 are those of run r26 (a clean checkout of commit
+fdbb1c3). Its views were read back against that run's sign-off: the worst
+slack of the netlist, SPEF and boundary SDC agreed within 0.01 ps in both
+modes at SS and FF, but functional setup at FF, 0.19 ps lower, and every
+model arc agreed with the flat paths within 0.72 ps at SS and 0.51 ps at
+FF.
 
 The drop of each rail is lower than release 1.2's, so the chip's share of
 the Supply section holds. The mean register clock arrival is 10.4 ps
@@ -530,10 +540,13 @@ shift  FF      setup  +625.618        +625.618
 shift  FF      hold   +6.877          +6.877
 =====  ======  =====  ==============  ==============
 
-The shift SDC leaves scan_en free, as the sign-off's shift mode does, so the
-clock reaches every gated register through its gate, and the paths from
-scan_en are timed with the port's budget. The read-back reads both SDCs as
-written. The functional SDC holds scan_en at 0.
+Those figures of run r18 were taken with scan_en held at 1 on the scan
+flops, since that release's shift SDC held it at the port and OpenSTA
+passes no clock through a gate whose test enable is held at 1. The shift
+SDC now leaves scan_en free, as the sign-off's shift mode does, so the
+clock reaches every gated register through its gate and the paths from
+scan_en are timed with the port's budget; the read-back reads both SDCs as
+written (Release 2.0, below). The functional SDC holds scan_en at 0.
 
 Each timing model was read through an instance in a wrapper with every
 port delay at zero and compared with the flat paths of the same port in

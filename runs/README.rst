@@ -43,4 +43,5 @@ r22_release_1_2           eb468f9  hand-off       +20.3    0        +6.9       0
 r23_power_analysis        0620b30  (reads r22)    -        -        -          -         -      -        -
 r24_power_trials          5b275ed  GDS            +15.2    0        +2.9       0         0      -        -
 r25_release_2_0           5b275ed  hand-off       +21.2    0        +6.9       0         0      87,035   14,626
+r26_scan_enable           4ae0d33  hand-off       +21.2    0        +6.9       0         0      87,037   14,626
 ========================  =======  =============  =======  =======  =========  ========  =====  =======  ===============

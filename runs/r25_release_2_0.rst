@@ -41,7 +41,10 @@ spare cells                         880 in 22       800 in 20
 ==================================  ==============  ==============
 
 The recovery stage swapped 12,724 cells (SLVT 16.4% to 9.1%) with no path
-spent below 40 ps of setup at SS on OpenROAD's extraction.
+spent below 40 ps of setup at SS on OpenROAD's extraction. (Run r26 rebuilt
+this layout to the same final DEF before its own stage, and that build's
+recovery report counts 15,982 swaps, SLVT 19.3% to 9.0%; the figures above
+were not reproduced, and where they came from was not traced.)
 
 Sign-off
 --------
