@@ -134,6 +134,11 @@ Not run or not met
 * The models have no scan_en arc, since they are written from the
   functional constraints; the shift mode is read back from the netlist,
   SPEF and shift SDC.
+* A development build whose functional SDC no longer gave scan_en a delay
+  (it times no path there) chose other swaps in the recovery stage and
+  stopped at the stage's check: "setup at SS 17.8 ps under the floor of
+  18.246948 ps". With the delay back, the build gave run r25's layout
+  again. How the delay reaches the recovery's choices was not traced.
 * The recovery report of this build counts 15,982 swaps (SLVT 19.3% to
   9.0%), where run r25's record gives 12,724 (16.4% to 9.1%) for a layout
   with the same final DEF before this stage; the r25 figures were not
