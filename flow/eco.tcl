@@ -128,19 +128,7 @@ if {[violation_count $before] == 0} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   read_sdc $::env(SDC_FILE)
 
-  # One call of the setup repair on routed wires stops after a few steps, so it is called
-  # again while setup fails and the last call gained.
-  foreach round {1 2 3 4} {
-    set worst [sta::worst_slack_cmd max]
-    if {$worst >= $::env(SETUP_MARGIN)} {
-      break
-    }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-      {*}$::env(ECO_SETUP_OPTIONS)
-    if {[sta::worst_slack_cmd max] <= $worst} {
-      break
-    }
-  }
+  repair_setup_in_rounds
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
   foreach inst $standing {
     $inst setDoNotTouch 0

@@ -17,13 +17,13 @@ set input [file rootname $stage_input]
 
 # SCAN ENABLE
 # The shift mode leaves scan_en free with a least input delay of 0 from the mean clock
-# arrival, and shares the functional mode's clock uncertainty and derates, so the hold of
+# arrival, as the functional constraints give it, and shares their clock uncertainty and
+# derates, so the hold of
 # scan_en's paths is the same in this session as in the shift mode, whatever the period.
 # Their setup is false here, since the shift mode times it at 10 ns, and the functional
 # period would fail every one.
 if {$scan_enable} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -181,20 +181,7 @@ if {[violation_count $before] == 0 && [llength $faulty_nets] == 0 && !$buffer_ne
   global_route -start_incremental
   if {"setup" in $steps} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-    # One call of the setup repair on routed wires stops after a few steps, so it is called
-    # again while setup fails and the last call gained.
-    foreach round {1 2 3 4} {
-      set worst [sta::worst_slack_cmd max]
-      if {$worst >= $::env(SETUP_MARGIN)} {
-        break
-      }
-      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-        {*}$::env(ECO_SETUP_OPTIONS)
-      if {[sta::worst_slack_cmd max] <= $worst} {
-        break
-      }
-    }
+    repair_setup_in_rounds
   }
   if {$buffer_needed} {
     buffer_port $block

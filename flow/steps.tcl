@@ -8,6 +8,23 @@ proc route_and_fill {drc_report} {
   check_placement -verbose
 }
 
+# SETUP REPAIR ON ROUTED WIRES
+# One call of the setup repair on routed wires stops after a few steps, so it is called
+# again while setup fails and the last call gained. Cells are only sized and buffered.
+proc repair_setup_in_rounds {} {
+  foreach round {1 2 3 4} {
+    set worst [sta::worst_slack_cmd max]
+    if {$worst >= $::env(SETUP_MARGIN)} {
+      break
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+      {*}$::env(ECO_SETUP_OPTIONS)
+    if {[sta::worst_slack_cmd max] <= $worst} {
+      break
+    }
+  }
+}
+
 # PARASITICS
 # The kit has one set of extraction rules, which serves both corners.
 proc extract_both_corners {spef} {
